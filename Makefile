@@ -11,7 +11,7 @@ export THREADS
 
 include flow/flow.mk
 
-.PHONY: help model-test bench early targets ci signoff
+.PHONY: help model-test bench early targets ci signoff power-sources
 
 help:
 	@echo "make ci        checks that CI runs: lock, design, bench, mutants, coverage, flow to detailed placement, early sign-off, targets"
@@ -35,8 +35,17 @@ targets: $(FLOW_PLACE_ODB)
 
 ci: model-test bench early targets
 
+# Supply feed points at the bumps, generated from the final database. The committed copy
+# in signoff/ is what sign-off reads; it must equal the one written from this build.
+POWER_TOML := signoff/olivine_cru.power.toml
+
+power-sources: $(FLOW_BUILD)/final.odb
+	POWER_ODB=$< POWER_TOML=$(FLOW_BUILD)/power.toml $(OPENROAD) -exit scripts/power_sources.tcl
+	@cmp $(FLOW_BUILD)/power.toml $(POWER_TOML) || \
+	  { echo "$(POWER_TOML) differs from the feed points of this build: copy $(FLOW_BUILD)/power.toml"; exit 1; }
+
 # Full rebuild to GDS, the sign-off run and the project's own scripts on the final database
-signoff: $(FLOW_BUILD)/final.gds
+signoff: $(FLOW_BUILD)/final.gds power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) shift-sim SHIFT_SIM_ODB=$(FLOW_BUILD)/final.odb
 	$(MAKE) xprop-sim mbist-sim NETSIM_NETLIST=$(FLOW_BUILD)/final.v

@@ -20,21 +20,25 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER)
 
-# The leaves of a clock's tree: the nets of its buffers that drive flops
+# The leaves of a clock's tree: the nets of its buffers that drive flops and no
+# further buffer. (A net that drives both, high in the tree, is no place for a macro:
+# the first routed run hung one on a level-3 net 137 um long, at 172 ps of slew.)
 proc clock_leaves {net} {
   set leaves {}
   set flops 0
+  set buffers 0
   foreach term [$net getITerms] {
     if {[$term getIoType] ne "INPUT"} continue
     set master [[$term getInst] getMaster]
     set output [[$term getInst] getFirstOutput]
     if {[string match BUF* [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend leaves {*}[clock_leaves [$output getNet]]
+      incr buffers
     } elseif {[regexp {^(SDFH|DFF)} [$master getName]]} {
       incr flops
     }
   }
-  if {$flops} {
+  if {$flops && !$buffers} {
     lappend leaves $net
   }
   return $leaves
@@ -58,6 +62,50 @@ foreach {pin root} $macro_clocks {
   puts [format "macro clock %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
     [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
 }
+
+# The tree builder leaves a few flops on nets that also feed buffers further down, at
+# the end of a long branch. Each such flop gets a clock buffer of its own beside it.
+proc lone_sinks {net} {
+  set sinks {}
+  set buffers 0
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set inst [$term getInst]
+    set output [$inst getFirstOutput]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[lone_sinks [$output getNet]]
+      incr buffers
+    } elseif {[string match ICG* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[lone_sinks [$output getNet]]
+    } elseif {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      lappend flops_here $term
+    }
+  }
+  if {$buffers && [info exists flops_here]} {
+    lappend sinks {*}$flops_here
+  }
+  return $sinks
+}
+set lone 0
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+foreach clock {clk hclk tck} {
+  foreach term [lone_sinks [$block findNet $clock]] {
+    lassign [$term getAvgXY] found x y
+    set net [$term getNet]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_lone_$lone]
+    set leaf [odb::dbNet_create $block clknet_lone_$lone]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $term disconnect
+    $term connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock buffer of its own for [[$term getInst] getName] on [$net getName]"
+    incr lone
+  }
+}
+global_connect
 detailed_placement
 
 # Port budgets from the built trees, then repair at both corners. Hold repair is

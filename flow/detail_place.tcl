@@ -4,6 +4,25 @@ set stage_constraints 1
 source flow/load.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# A buffer at every switching port, after stitching, so that the scan ports get theirs
+# on the stitched nets. Clocks and the pins under case analysis get none. The repair
+# steps after this one must not remove them, so they are kept from being touched.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set port_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers"
+
 detailed_placement
 optimize_mirroring
 

@@ -152,8 +152,12 @@ shift-sim: $(SHIFT_SIM_ODB)
 	python3 scripts/shift_sim.py --odb $(SHIFT_SIM_ODB) --chains $(FLOW_BUILD)/scan_chains.json \
 	  --out $(FLOW_BUILD)/shift_sim
 
+# A buffer at each switching port
+PORT_BUFFER := BUFx4_ASAP7_75t_L
+export PORT_BUFFER
+
 $(FLOW_BUILD)/dplace.stamp: $(FLOW_BUILD)/5_stitch.odb FORCE
-	$(call write_stamp,$< $(FLOW_SDC_INPUTS) flow/load.tcl flow/detail_place.tcl flow/place_report.tcl flow/layout_image.py,$(TIMING_LIBS))
+	$(call write_stamp,$< $(FLOW_SDC_INPUTS) flow/load.tcl flow/detail_place.tcl flow/place_report.tcl flow/layout_image.py,$(TIMING_LIBS) $(PORT_BUFFER))
 
 $(FLOW_BUILD)/6_dplace.odb: $(FLOW_BUILD)/dplace.stamp
 	$(call TIME_STAGE,6_dplace) $(OPENROAD) -exit -log $(FLOW_BUILD)/6_dplace.log flow/detail_place.tcl

@@ -1,5 +1,5 @@
 # Global route, then repair on its parasitics at SS and FF
-set stage_input 7_cts
+set stage_input 7_shift
 set stage_constraints 1
 set ::clock_tree_built 1
 source flow/load_corners.tcl

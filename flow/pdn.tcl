@@ -14,15 +14,18 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard-cell grid. M8 and M9 straps come in VDD and VSS pairs with centres 5 um
-# apart, one pair under each bump column and row and one midway, so that every bump
-# of the checkerboard has a strap of its own net under it.
+# Standard-cell grid. M8 and M9 straps come in VSS and VDD pairs with centres 5 um
+# apart, every 25 um. A pair's VSS strap lies 6.1 um short of a bump row or column and
+# its VDD strap 1.1 um short, so that every bump of the checkerboard has a strap of its
+# own net under its 16 um pad, and both nets reach the last 25 um of the core on every
+# side (with the pairs centred on the bumps, the east band had VSS only, and the drop
+# peaked at the calendar macro there).
 set bump_pitch $::env(BUMP_PITCH_UM)
 set strap_width 1.6
 set pair_gap 5.0
 set strap_spacing [expr {$pair_gap - $strap_width}]
 set strap_pitch [expr {$bump_pitch / 2.0}]
-set strap_offset [expr {$bump_pitch / 2.0 - $pair_gap / 2.0 - $strap_width / 2.0}]
+set strap_offset [expr {$bump_pitch / 2.0 - 1.5 * $pair_gap - $strap_width / 2.0}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -42,10 +45,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros: their M4 supply stripes meet the M5 straps that cross them
+# Macros: straps of their own on M5, three times as dense as the core's, and on M7,
+# twice as dense, meet their M4 supply stripes, the core's M6 straps and its M8 straps.
+# With the core grid alone, the calendar macro on the east edge took its current
+# through one or two M5 straps and an M7 strap beside it.
 define_pdn_grid -name macros -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} \
   -orient {R0 R180 MX MY} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

@@ -14,9 +14,10 @@ ROUTE_SETTINGS = $(SS_LIBS) $(FF_LIBS) $(CLOCK_WIRE_LAYER) $(MIN_ROUTING_LAYER) 
 ROUTE_LOAD := flow/load_corners.tcl flow/route_report.tcl
 export SS_LIBS FF_LIBS CLOCK_WIRE_LAYER
 
-.PHONY: cts groute droute eco final gds views
+.PHONY: cts shift-hold groute droute eco final gds views
 
 cts: $(FLOW_BUILD)/7_cts.odb
+shift-hold: $(FLOW_BUILD)/7_shift.odb
 groute: $(FLOW_BUILD)/8_groute.odb
 droute: $(FLOW_BUILD)/9_droute.odb
 eco: $(FLOW_BUILD)/10_eco.odb
@@ -39,11 +40,23 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/6_dplace.odb FORCE
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(call TIME_STAGE,7_cts) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_cts.log flow/cts.tcl
 
+# Hold repair in scan shift mode, where the three clocks are related. Its margin is wide
+# because the paths that need it, the crossings, have hundreds of ps of setup room.
+SHIFT_SDC := constraints/shift.sdc
+SHIFT_HOLD_MARGIN_PS := 30
+export SHIFT_SDC SHIFT_HOLD_MARGIN_PS
+
+$(FLOW_BUILD)/shift.stamp: $(FLOW_BUILD)/7_cts.odb FORCE
+	$(call write_stamp,$< $(SHIFT_SDC) $(dir $(SHIFT_SDC))common.sdc flow/load_corners.tcl flow/shift_hold.tcl,$(ROUTE_SETTINGS) $(SHIFT_HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT))
+
+$(FLOW_BUILD)/7_shift.odb: $(FLOW_BUILD)/shift.stamp
+	$(call TIME_STAGE,7_shift) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_shift.log flow/shift_hold.tcl
+
 # Global route on M2 to M7, the power straps keeping M8 and M9
 ROUTING_ADJUSTMENT := 0.25
 export ROUTING_ADJUSTMENT
 
-$(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/7_cts.odb FORCE
+$(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/7_shift.odb FORCE
 	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/global_route.tcl,$(ROUTE_SETTINGS) $(ROUTING_ADJUSTMENT) $(REPAIR_SETTINGS))
 
 $(FLOW_BUILD)/8_groute.odb: $(FLOW_BUILD)/groute.stamp
@@ -61,10 +74,11 @@ $(FLOW_BUILD)/9_droute.odb: $(FLOW_BUILD)/droute.stamp
 
 # Timing ECO on extracted parasitics
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-export RCX_RULES
+ECO_ROUNDS := 2
+export RCX_RULES ECO_ROUNDS
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/9_droute.odb FORCE
-	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/eco.tcl $(RCX_RULES),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(DROUTE_END_ITERATION))
+	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/eco.tcl $(RCX_RULES),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(DROUTE_END_ITERATION) $(ECO_ROUNDS))
 
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call TIME_STAGE,10_eco) $(OPENROAD) -exit -log $(FLOW_BUILD)/10_eco.log flow/eco.tcl

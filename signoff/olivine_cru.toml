@@ -1,4 +1,4 @@
-include = "signoff/olivine_cru.limits.toml"
+include = ["signoff/olivine_cru.limits.toml", "signoff/olivine_cru.power.toml"]
 design = "design.json"
 
 # about 50,000 placed instances and twelve macros
@@ -102,7 +102,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan script swaps in the scan flops and stitches the chains after placement, and the RTL ties scan_out low"
 
-# power
+# power: the storm workload; the feed points at the bumps are in olivine_cru.power.toml
 [power]
 workload = "test=storm_workload"
 
