@@ -1080,8 +1080,12 @@ kept on the 0.432 um grid of the sites and M5, and its height is 1.2 times that,
 grid of the rows and M4. That gives a core of about 171 x 205 um (53.9%), inside a margin of 2.16 um.
 The floorplan built from the scan-swapped netlist of run ``place_lanes2`` had a core of
 171.072 x 205.200 um (35,104 um2) and a starting utilization of 54.16%. Run ``route_lanes2`` has
-173.232 x 207.360 um (35,921 um2) and 54.22%, with stacked macros a micron apart. The outline is fixed at RTL
-freeze.
+173.232 x 207.360 um (35,921 um2) and 54.22%, with stacked macros a micron apart.
+
+The outline is fixed at RTL freeze (section RTL freeze): a die of 177.552 x 211.680 um, 37,584 um2,
+around a core of 173.232 x 207.360 um, 35,921 um2, with a margin of 2.16 um, a height 1.197 times the
+width and a starting utilization of 54.22%. ``scripts/check_targets.py`` fails on any other die, so a
+later change that would move it must first give its reason.
 
 The macros stand in columns from the south core edge. The index column holds two 84.0 um macros and
 each bank column four 42.0 um macros, 168.0 um in all, and the flow table is 166.6 um tall. The height
@@ -1199,6 +1203,10 @@ That is 180 pins on the west edge, 116 on the east and 157 on the north. The den
 AHB port, 116 pins in about 44 um of a 171 um edge, one pin every 0.38 um or eight M5 tracks, and the
 pins do not constrain the outline.
 
+Every port that switches has a buffer of its own beside its pin, placed after the chains are stitched
+and kept from the later repair steps. The clocks, whose trees start at the pin, and ``scan_en`` and
+``test_mode``, which every mode holds constant, have none.
+
 Clock trees
 -----------
 
@@ -1209,15 +1217,22 @@ The stream port registers sit on the west and east edges, far from the ``clk`` p
 still bring them within the sign-off's window of the mean clock arrival, because the port budgets
 count from that mean.
 
+The tree builder would give the macros a tree of their own, clocked well ahead of their registers,
+so their clock pins join the register tree after it is built, each on the nearest leaf net (a net
+that drives flops and no further buffer). A flop that the tree builder leaves on a branch net, which
+also drives buffers further down, gets a clock buffer of its own beside it: the first routed run had
+one such flop at the end of a 137 um branch, at 172 ps of clock slew against the 60 ps allowed.
+
 Power grid and IR drop
 ----------------------
 
 Signals route on M1 to M7. The router uses M2 to M7, and M1 carries the rails and the pin access of
-the cells. M8 and M9 carry power from a 50 um bump array over the block, with VDD and VSS alternating
-in a checkerboard, down through straps on M7, M6 and M5 to the M1 and M2 rails. We take the bumps at
-25 + 50i um from the die origin in both directions, with VDD where i + j is even. A die of about 175 x
-210 um lies under twelve bumps, six of each net. The macros' M4 pins are fed from the M5 straps that
-cross them.
+the cells. M8 and M9 carry nothing but power, from a 50 um bump array over the block, with VDD and VSS
+alternating in a checkerboard, down through straps on M7, M6 and M5 to the M1 and M2 rails. We take
+the bumps at 25 + 50i um from the die origin in both directions, with VDD where i + j is even, and
+each bump's pad 16 um wide. The die of 177.552 x 211.680 um lies under sixteen bump centres, eight of
+each net; the pads of the east column, at x = 175 um, reach 5.4 um past the die's east edge, and feed
+the block's straps under their part over the die.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -1233,24 +1248,27 @@ cross them.
      - rails along every row
    * - M5
      - 0.12
-     - 5.4
-     - also over the macros, connected to their M4 pins
+     - 5.4; 1.8 over the macros
+     - over the macros in a grid of their own, connected to their M4 pins and to M6
    * - M6
      - 0.288
      - 5.4
      -
    * - M7
      - 0.544
-     - 10.8
+     - 10.8; 5.4 over the macros
      -
    * - M8, M9
      - 1.6
-     - a VDD and VSS pair every 25 um
-     - the two straps of a pair 5 um apart, a pair centred on each bump row and column, block pins on
-       M9
+     - VSS and VDD alternating every 3.125 um, 6.25 um for each net
+     - block pins on M9
 
-Each bump therefore has a strap of its net directly under it on both M8 and M9. Tap cells stand
-every 25 um along each row and as end caps at every row end, beside the macros too.
+Under each 16 um pad lie two or three M9 straps of the pad's net. The macro grid exists because the
+calendar macro on the east edge drew its current through one or two M5 straps and the M7 strap
+beside it, where the first routed run's drop peaked at 2.9% with the whole of M9 as its source; the
+dense M8 and M9 exist because with one pair every 25 um and the real bumps as sources that run read
+7.4% (runs ``route_lanes2`` and ``signoff_lanes2``). Tap cells stand every 25 um along each row and as
+end caps at every row end, beside the macros too.
 
 The requirement is a static drop within 3% per rail at 1.25 times the power of the notification-storm
 workload. Because static drop is linear in current, the limit at the workload's power is
@@ -1341,6 +1359,27 @@ We assume the same driver and load at all ports, clocks included.
 The SLVT cells may be at most 25% of all cells, and LVT cells are free. The modes are ``func``,
 ``shift``, ``capture`` and ``bist``, and the constraints of each mode define all three clocks.
 
+Timing repair
+-------------
+
+The flow repairs setup at SS and hold at SS and FF after the clock trees, at global route and on the
+extracted routed database. The functional constraints drive it with ``scan_en`` left free, so that the
+chains' hops get hold repair too. In ``func`` the three clocks are asynchronous and their crossings
+bounded without hold checks; in ``shift`` they are related, so the crossings from ``hclk`` and ``tck``
+into the core have hold checks against the core tree's later arrival (the first routed run missed 45
+of them by up to 252 ps). A stage of its own after the clock trees repairs hold with the shift
+constraints alone, with a 30 ps margin, since those paths have hundreds of picoseconds of room under
+their functional bound. ``capture`` clocks one domain at a time and adds no path, and ``bist`` times
+as ``func`` does with test mode off.
+
+The last misses are repaired by a scripted ECO stage on the routed database, on the flow's own
+extraction: slew and capacitance, then setup and hold, with only the new and resized cells legalized.
+The routed database keeps every net's guides, and the detailed router takes up every net that has
+guides, so the ECO removes all signal and clock wires and routes the block again on the kept guides,
+new ones for the changed nets. Slack moves by a few picoseconds in that reroute (on the trial of run
+``signoff_lanes2``: from -18.0 to +6.0 ps of setup, hold +16.2 ps at SS and +3.5 ps at FF, 20.5
+minutes), and a second round takes what is left.
+
 
 Sign-off
 ========
@@ -1352,3 +1391,14 @@ takes the largest of them (at most 11). The storm workload prints ``FIGURE relea
 not measure is checked by the project's own scripts: the starting utilization, the outline ratio, pin
 edges, routing layers, chain balance and hop length, lockup latches, the clock-gated share of flops and
 the SLVT share of cells.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``f8d2601``, the last change to ``rtl/``. The routed runs and the
+sign-off reports since then have called for no RTL change: their misses were met in the flow (clock
+tree, power grid, port buffers, repair stages). The outline that the 54% starting utilization and the
+1.2 aspect ratio gave is fixed with it: a die of 177.552 x 211.680 um (37,584 um2) around a core of
+173.232 x 207.360 um (35,921 um2). A later RTL change needs a reason from a report, a review finding or
+a failing test, and must keep this outline.

@@ -26,6 +26,9 @@ proc extract_corners {spef} {
   read_spef -corner ff $spef
 }
 
+# Timing misses at either corner, or slew and capacitance over Liberty's limits. (On the
+# first trial of this stage, rerouting took a config decode net from 312 to 341 ps of
+# slew against the 320 ps limit.)
 proc violated {} {
   foreach corner {ss ff} {
     foreach side {max min} {
@@ -34,7 +37,7 @@ proc violated {} {
       }
     }
   }
-  return 0
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
 
 extract_corners $spef
@@ -43,7 +46,7 @@ source flow/route_report.tcl
 
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {![violated]} {
-    puts "ECO round $round: no timing violation on the routed database, nothing to repair"
+    puts "ECO round $round: no timing, slew or capacitance violation on the routed database, nothing to repair"
     break
   }
 
@@ -54,6 +57,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 
   global_route -start_incremental
+  set_dont_use *_ASAP7_75t_SL
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use $::env(DONT_USE_CELLS)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(SETUP_TNS_PERCENT) \
     -skip_buffer_removal -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

@@ -14,18 +14,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard-cell grid. M8 and M9 straps come in VSS and VDD pairs with centres 5 um
-# apart, every 25 um. A pair's VSS strap lies 6.1 um short of a bump row or column and
-# its VDD strap 1.1 um short, so that every bump of the checkerboard has a strap of its
-# own net under its 16 um pad, and both nets reach the last 25 um of the core on every
-# side (with the pairs centred on the bumps, the east band had VSS only, and the drop
-# peaked at the calendar macro there).
+# Standard-cell grid. M8 and M9 carry nothing but power, so their straps alternate VSS
+# and VDD every 3.125 um, eight of each net in a bump pitch: under each 16 um pad two
+# or three straps of its own net take its current. (With one pair every 25 um, and a
+# rail's bumps 71 um apart on the checkerboard, sign-off read 7.4% of drop on the
+# first routed run, against 2.4% allowed.)
 set bump_pitch $::env(BUMP_PITCH_UM)
 set strap_width 1.6
-set pair_gap 5.0
-set strap_spacing [expr {$pair_gap - $strap_width}]
-set strap_pitch [expr {$bump_pitch / 2.0}]
-set strap_offset [expr {$bump_pitch / 2.0 - 1.5 * $pair_gap - $strap_width / 2.0}]
+set strap_pitch [expr {$bump_pitch / 8.0}]
+set strap_spacing [expr {$strap_pitch / 2.0 - $strap_width}]
+set strap_offset [expr {$strap_pitch / 4.0}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

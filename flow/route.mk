@@ -75,10 +75,11 @@ $(FLOW_BUILD)/9_droute.odb: $(FLOW_BUILD)/droute.stamp
 # Timing ECO on extracted parasitics
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_ROUNDS := 2
-export RCX_RULES ECO_ROUNDS
+ECO_SLEW_MARGIN_PCT := 10
+export RCX_RULES ECO_ROUNDS ECO_SLEW_MARGIN_PCT
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/9_droute.odb FORCE
-	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/eco.tcl $(RCX_RULES),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(DROUTE_END_ITERATION) $(ECO_ROUNDS))
+	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/eco.tcl $(RCX_RULES),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(DROUTE_END_ITERATION) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT))
 
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call TIME_STAGE,10_eco) $(OPENROAD) -exit -log $(FLOW_BUILD)/10_eco.log flow/eco.tcl

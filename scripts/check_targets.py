@@ -17,6 +17,8 @@ except ImportError:
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 OUTLINE_RATIO = (1.15, 1.25)
+# The die outline fixed at RTL freeze (specification, "Core size"), in um
+FROZEN_DIE_UM = (177.552, 211.680)
 NORTH_BAND_UM = 22.0
 PIN_FACE_KEEPOUT_UM = 1.0
 SOUTH_EDGE_UM = 5.0
@@ -126,6 +128,8 @@ def main():
     parser.add_argument("--start-odb", help="the floorplan after the scan flop swap (default: 3_scan.odb beside --odb)")
     parser.add_argument("--settings", default="flow/flow.mk")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--frozen-die", default=",".join(f"{value:.3f}" for value in FROZEN_DIE_UM),
+                        help="the frozen die outline as WIDTH,HEIGHT in um")
     args = parser.parse_args()
     read_pending(args.pending)
 
@@ -152,6 +156,7 @@ def main():
     logic = [inst for inst in cells if not is_physical(inst.getMaster())]
 
     check_outline(block, core)
+    check_frozen(die, args.frozen_die)
     check_pins(block, die)
     check_macros(block, core, macros, logic, int(flow.get("LANES", "4")), float(flow.get("MACRO_ROW_HALO_UM", "1.0")))
     check_layers(block, flow)
@@ -194,6 +199,18 @@ def check_outline(block, core):
     ratio = height / width
     report("outline", OUTLINE_RATIO[0] <= ratio <= OUTLINE_RATIO[1],
            f"core {width:.2f} x {height:.2f} um, height over width {ratio:.3f}")
+
+
+def check_frozen(die, frozen):
+    try:
+        width, height = (float(value) for value in frozen.split(","))
+    except ValueError:
+        report("outline/frozen", False, f"cannot read the frozen outline {frozen!r}")
+        return
+    actual = (die[2] - die[0], die[3] - die[1])
+    report("outline/frozen", abs(actual[0] - width) < 0.0005 and abs(actual[1] - height) < 0.0005,
+           f"die {actual[0]:.3f} x {actual[1]:.3f} um = {actual[0] * actual[1]:,.1f} um2 "
+           f"(frozen at {width:.3f} x {height:.3f} um)")
 
 
 def check_utilization(block, path):
