@@ -16,7 +16,9 @@ include flow/flow.mk
 help:
 	@echo "make ci        checks that CI runs: lock, design, bench, mutants, coverage, flow to detailed placement, early sign-off, targets"
 	@echo "make place     synthesis through detailed placement"
-	@echo "make signoff   full rebuild to GDS, the sign-off run and the project's own scripts"
+	@echo "make gds       on through the clock trees, shift-mode hold, routing, the ECO stage and fill to the GDS"
+	@echo "make signoff   full rebuild to GDS, the sign-off run, the project's own scripts and the hand-off views"
+	@echo "make views     hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist, mode SDCs"
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -50,5 +52,6 @@ signoff: $(FLOW_BUILD)/final.gds power-sources
 	$(MAKE) shift-sim SHIFT_SIM_ODB=$(FLOW_BUILD)/final.odb
 	$(MAKE) xprop-sim mbist-sim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
 	python3 scripts/check_targets.py --odb $(FLOW_BUILD)/final.odb
+	$(MAKE) views
 
 include flow/netsim.mk

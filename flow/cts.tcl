@@ -117,7 +117,7 @@ estimate_parasitics -placement
 set report_stage 7_cts_tree
 source flow/route_report.tcl
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(SETUP_TNS_PERCENT) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(SETUP_TNS_PERCENT) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 detailed_placement
 check_placement -verbose

@@ -6,22 +6,14 @@ source flow/load.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # A buffer at every switching port, after stitching, so that the scan ports get theirs
-# on the stitched nets. Clocks and the pins under case analysis get none. The repair
-# steps after this one must not remove them, so they are kept from being touched.
+# on the stitched nets. Clocks and the pins under case analysis get none. Every timing
+# repair from here on runs with -skip_buffer_removal, so that none of them is taken out.
+# (Marked dont_touch instead, they stopped repair_design: RSZ-3006 when it wanted to
+# buffer the net ahead of an output port's buffer.)
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [llength [$block getInsts]]
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
-set port_buffers 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr port_buffers
-  }
-}
-puts "port buffers: $port_buffers"
+puts "port buffers: [expr {[llength [$block getInsts]] - $before}]"
 
 detailed_placement
 optimize_mirroring
@@ -34,7 +26,7 @@ set_dont_use *_ASAP7_75t_SL
 repair_design
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

@@ -23,7 +23,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(SETUP_TNS_PERCENT) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(SETUP_TNS_PERCENT) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 global_route -start_incremental
 detailed_placement

@@ -1,4 +1,4 @@
-# Scan chain stitching on the global placement
+# Scan chain stitching on the legalized global placement
 import json
 import os
 from collections import Counter, defaultdict
@@ -14,6 +14,11 @@ for lef in env["CELL_LEFS"].split() + env["MACRO_LEFS"].split():
     tech.readLef(lef)
 design.readDb(f"{env['FLOW_BUILD']}/5_gplace.odb")
 block = design.getBlock()
+
+# Legalize first, so that the hops are measured where the flops will stand. Stitched on
+# the global placement, a few flops that it had left in a macro's pin-face blockage moved
+# 18 um in legalization, and two hops grew from under 40 um to 55 and 57 um.
+design.evalTclString("detailed_placement")
 db = block.getDataBase()
 microns = block.getDbUnitsPerMicron()
 
@@ -295,7 +300,7 @@ block.globalConnect(False, False)
 
 # Chain definition for the tester and the shift simulation
 handoff = {
-    "generated_by": "flow/scan_stitch.py from 5_gplace.odb, rewritten at every stitch; do not edit",
+    "generated_by": "flow/scan_stitch.py from 5_gplace.odb, legalized, rewritten at every stitch; do not edit",
     "design": block.getName(),
     "style": "mux-D, scan flop SDFH with only QN, so every flop inverts the shifted bit",
     "parity": "1 where a cell holds the complement of the bit that entered at scan_in",
