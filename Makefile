@@ -48,7 +48,7 @@ power-sources: $(FLOW_BUILD)/final.odb
 
 # Full rebuild to GDS, the sign-off run and the project's own scripts on the final database
 signoff: $(FLOW_BUILD)/final.gds power-sources
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD)
 	$(MAKE) shift-sim SHIFT_SIM_ODB=$(FLOW_BUILD)/final.odb
 	$(MAKE) xprop-sim mbist-sim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
 	python3 scripts/check_targets.py --odb $(FLOW_BUILD)/final.odb

@@ -15,6 +15,12 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [env["TECH_LEF"]] + env["CELL_LEFS"].split() + env["MACRO_LEFS"].split()
 options.lefdef_config.read_lef_with_def = False
 
+# Wires as joined multi-point paths. Split into two-point paths, a wire whose first or
+# last segment is shorter than its half width loses that end: the router ends a few M2
+# wires with a 3 nm jog of no extension, and sign-off found 11 such pieces missing from
+# the GDS of one routed run.
+options.lefdef_config.joined_paths = True
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(env["TOP"])

@@ -44,10 +44,12 @@ $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/cts.stamp
 # because the paths that need it, the crossings, have hundreds of ps of setup room.
 SHIFT_SDC := constraints/shift.sdc
 SHIFT_HOLD_MARGIN_PS := 30
-export SHIFT_SDC SHIFT_HOLD_MARGIN_PS
+SHIFT_HOLD_PASSES := 20
+SHIFT_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+export SHIFT_SDC SHIFT_HOLD_MARGIN_PS SHIFT_HOLD_PASSES SHIFT_HOLD_BUFFER
 
 $(FLOW_BUILD)/shift.stamp: $(FLOW_BUILD)/7_cts.odb FORCE
-	$(call write_stamp,$< $(SHIFT_SDC) $(dir $(SHIFT_SDC))common.sdc flow/load_corners.tcl flow/shift_hold.tcl,$(ROUTE_SETTINGS) $(SHIFT_HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT))
+	$(call write_stamp,$< $(SHIFT_SDC) $(dir $(SHIFT_SDC))common.sdc flow/load_corners.tcl flow/shift_hold.tcl,$(ROUTE_SETTINGS) $(SHIFT_HOLD_MARGIN_PS) $(SHIFT_HOLD_PASSES) $(SHIFT_HOLD_BUFFER) $(HOLD_BUFFER_PERCENT))
 
 $(FLOW_BUILD)/7_shift.odb: $(FLOW_BUILD)/shift.stamp
 	$(call TIME_STAGE,7_shift) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_shift.log flow/shift_hold.tcl
@@ -79,10 +81,29 @@ ECO_SLEW_MARGIN_PCT := 10
 export RCX_RULES ECO_ROUNDS ECO_SLEW_MARGIN_PCT
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/9_droute.odb FORCE
-	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/eco.tcl $(RCX_RULES),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(DROUTE_END_ITERATION) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT))
+	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/eco.tcl flow/eco_route.tcl $(RCX_RULES),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(DROUTE_END_ITERATION) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT))
 
+# Rounds of check and repair, each routed in a session of its own, until a check finds
+# nothing to repair or ECO_ROUNDS have run; the database that passed, or the last one
+# with its misses reported, becomes 10_eco.odb.
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/eco.stamp
-	$(call TIME_STAGE,10_eco) $(OPENROAD) -exit -log $(FLOW_BUILD)/10_eco.log flow/eco.tcl
+	rm -f $(FLOW_BUILD)/10_eco.clean $(FLOW_BUILD)/10_eco_repair_*.odb $(FLOW_BUILD)/10_eco_route_*.odb
+	input=9_droute; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  ECO_INPUT=$$input ECO_ROUND=$$round $(call TIME_STAGE,10_eco_check_$$round) \
+	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_eco_check_$$round.log flow/eco.tcl || exit 1; \
+	  [ -f $(FLOW_BUILD)/10_eco.clean ] && break; \
+	  ECO_ROUND=$$round $(call TIME_STAGE,10_eco_route_$$round) \
+	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_eco_route_$$round.log flow/eco_route.tcl || exit 1; \
+	  input=10_eco_route_$$round; \
+	done; \
+	if [ ! -f $(FLOW_BUILD)/10_eco.clean ]; then \
+	  ECO_INPUT=$$input ECO_ROUND=final ECO_CHECK_ONLY=1 \
+	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_eco_check_final.log flow/eco.tcl || exit 1; \
+	fi; \
+	cp $(FLOW_BUILD)/$$input.odb $@; \
+	if [ -f $(FLOW_BUILD)/10_eco.clean ]; then last=$$round; else last=final; fi; \
+	cp $(FLOW_BUILD)/reports/10_eco_check_$$last.txt $(FLOW_BUILD)/reports/10_eco.txt
 
 # Fill, final database, DEF and netlist. FINAL_INPUT=9_droute finishes the routed database
 # itself, for a trial GDS while the ECO stage does not complete.

@@ -36,20 +36,21 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
-def clock_domain(net, inverted=False):
-    """The clock port behind a clock pin, through clock gates and buffers."""
+def clock_domain(net, inverted=False, gated=False):
+    """The clock port behind a clock pin, through clock gates and buffers, whether the
+    clock is inverted on the way, and whether it passes a clock gate."""
     for term in net.getBTerms():
         if term.getIoType() == "INPUT":
-            return term.getName(), inverted
+            return term.getName(), inverted, gated
     for term in net.getITerms():
         if term.isOutputSignal():
             inst = term.getInst()
             master = inst.getMaster().getName()
             if master.startswith("ICG"):
-                return clock_domain(inst.findITerm("CLK").getNet(), inverted)
+                return clock_domain(inst.findITerm("CLK").getNet(), inverted, True)
             inputs = [pin for pin in inst.getITerms() if pin.isInputSignal()]
             if len(inputs) == 1:
-                return clock_domain(inputs[0].getNet(), inverted ^ master.startswith("INV"))
+                return clock_domain(inputs[0].getNet(), inverted ^ master.startswith("INV"), gated)
     raise RuntimeError(f"clock net {net.getName()} does not lead to a clock port")
 
 
@@ -59,9 +60,9 @@ for inst in block.getInsts():
     role = odb.dbStringProperty_find(inst, "scan_role")
     if role is None or role.getValue() == "excluded":
         continue
-    domain, inverted = clock_domain(inst.findITerm("CLK").getNet())
+    domain, inverted, gated = clock_domain(inst.findITerm("CLK").getNet())
     assert not inverted, f"{inst.getName()} is clocked on the falling edge"
-    flops.append({"inst": inst, "role": role.getValue(), "clock": domain, "at": center(inst)})
+    flops.append({"inst": inst, "role": role.getValue(), "clock": domain, "gated": gated, "at": center(inst)})
 main_clock = Counter(flop["clock"] for flop in flops).most_common(1)[0][0]
 
 
@@ -159,10 +160,24 @@ def port_center(name):
 
 
 def order_chain(chain, group):
-    """Main-clock flops from scan_in to scan_out, with each other clock's block inserted whole."""
+    """Main-clock flops from scan_in to scan_out, with each other clock's block inserted whole.
+
+    The first and last flops are the ungated main-clock flops nearest the chain's scan_in
+    and scan_out. They are the registers at the scan ports, which must sit within the clock
+    check's window of the mean arrival; a gated flop comes late on the tree (chained from
+    a rate bank's gated capture register, one began 77.6 ps after the mean at global route,
+    against a window of 55.6 ps)."""
     main = [flop for flop in group if flop["clock"] == main_clock]
-    points = [port_center(f"scan_in[{chain}]"), port_center(f"scan_out[{chain}]")] + [flop["at"] for flop in main]
-    order = [main[index - 2] for index in short_path(points, 0, 1)[1:-1]]
+    ungated = [flop for flop in main if not flop["gated"]]
+    scan_in_at, scan_out_at = port_center(f"scan_in[{chain}]"), port_center(f"scan_out[{chain}]")
+    first = min(ungated or main, key=lambda flop: distance(flop["at"], scan_in_at))
+    ends = [flop for flop in ungated or main if flop is not first and flop["role"] != "chain_not_last"]
+    last = min(ends, key=lambda flop: distance(flop["at"], scan_out_at))
+    if not ungated:
+        print(f"chain {chain}: no ungated flop of {main_clock}, ends on gated flops")
+    rest = [flop for flop in main if flop is not first and flop is not last]
+    points = [first["at"], last["at"]] + [flop["at"] for flop in rest]
+    order = [first] + [rest[index - 2] for index in short_path(points, 0, 1)[1:-1]] + [last]
     for domain in sorted({flop["clock"] for flop in group} - {main_clock}):
         block_flops = [flop for flop in group if flop["clock"] == domain]
         points = [flop["at"] for flop in block_flops]
@@ -222,6 +237,8 @@ def settle_first_stages(order):
 chains = [settle_first_stages(order_chain(chain, group)) for chain, group in enumerate(members)]
 for chain, order in enumerate(chains):
     assert order[0]["clock"] == main_clock and order[-1]["clock"] == main_clock, f"chain {chain} ends off {main_clock}"
+    if any(flop["gated"] for flop in (order[0], order[-1])):
+        print(f"chain {chain} ends on a gated flop")
 
 
 # Stitching. A lockup latch on the launching flop's own clock net sits beside that flop.

@@ -4,10 +4,14 @@ design = "design.json"
 # about 50,000 placed instances and twelve macros
 patience = 4
 
+# the flow's build folder; another with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # modes
 [[mode]]
