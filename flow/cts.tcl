@@ -44,7 +44,13 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Macro clock pins onto the nearest leaf of their register tree
+# Each macro clock pin gets a tree buffer of its own beside the pin, driven from the
+# net that drives the nearest register leaf's buffer: it then sits at the depth of that
+# leaf's flops, and the leaf keeps its own load. (Hung on the leaf itself, the run
+# route_lanes2b put bank 0's pin 22.8 um from the leaf driver, and that net's far end
+# reached 68.9 ps of slew at TT, over the 60 ps limit.)
+set macro_buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+set macro_index 0
 foreach {pin root} $macro_clocks {
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -58,9 +64,19 @@ foreach {pin root} $macro_clocks {
       set nearest $distance
     }
   }
-  $pin connect $best
-  puts [format "macro clock %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_index]
+  set net [odb::dbNet_create $block clknet_macro_$macro_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "macro clock %s on a buffer of its own, fed from %s (beside leaf %s, %.1f um from the pin)" \
+    [[$pin getInst] getName] [$parent getName] [$best getName] \
     [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
+  incr macro_index
 }
 
 # The tree builder leaves a few flops on nets that also feed buffers further down, at

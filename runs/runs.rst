@@ -65,3 +65,14 @@ the run did not reach the stage that measures them. Area is the standard-cell ar
      - 0
      - 7,759 placed
      - `route_lanes2.rst <route_lanes2.rst>`_
+   * - ``route_lanes2b``
+     - 2
+     - sign-off (FAIL: clock slew on 2 pins)
+     - 69,294
+     - +12.9 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 8,603
+     - `route_lanes2b.rst <route_lanes2b.rst>`_
