@@ -1218,8 +1218,11 @@ still bring them within the sign-off's window of the mean clock arrival, because
 count from that mean.
 
 The tree builder would give the macros a tree of their own, clocked well ahead of their registers,
-so their clock pins join the register tree after it is built, each on the nearest leaf net (a net
-that drives flops and no further buffer). A flop that the tree builder leaves on a branch net, which
+so their clock pins join the register tree after it is built. Each gets a tree buffer of its own
+beside the pin, fed from the net that drives the nearest leaf's buffer (a leaf is a net that drives
+flops and no further buffer), so the macro is clocked at the depth of that leaf's flops and the leaf
+keeps its own load. Hung on the leaf itself, bank 0's pin lay 22.8 um from the leaf driver, and that
+net's far end reached 68.9 ps of slew at TT in run ``route_lanes2b``. A flop that the tree builder leaves on a branch net, which
 also drives buffers further down, gets a clock buffer of its own beside it: the first routed run had
 one such flop at the end of a 137 um branch, at 172 ps of clock slew against the 60 ps allowed.
 
@@ -1376,9 +1379,11 @@ The last misses are repaired by a scripted ECO stage on the routed database, on 
 extraction: slew and capacitance, then setup and hold, with only the new and resized cells legalized.
 The routed database keeps every net's guides, and the detailed router takes up every net that has
 guides, so the ECO removes all signal and clock wires and routes the block again on the kept guides,
-new ones for the changed nets. Slack moves by a few picoseconds in that reroute (on the trial of run
-``signoff_lanes2``: from -18.0 to +6.0 ps of setup, hold +16.2 ps at SS and +3.5 ps at FF, 20.5
-minutes), and a second round takes what is left.
+new ones for the changed nets. The check and repair run in one session (``flow/eco.tcl``) and the
+detailed route in a fresh one (``flow/eco_route.tcl``), because the extraction in the routing session
+missed the patch shapes. The stage repeats check, repair and route until a check finds nothing to
+repair. Slack moves by a few picoseconds in the reroute: in run ``route_lanes2b`` one round took setup
+from +9.3 ps at global route to +8.0 ps, and hold to +9.0 ps at SS and +7.7 ps at FF.
 
 
 Sign-off
@@ -1397,8 +1402,9 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``f8d2601``, the last change to ``rtl/``. The routed runs and the
-sign-off reports since then have called for no RTL change: their misses were met in the flow (clock
-tree, power grid, port buffers, repair stages). The outline that the 54% starting utilization and the
+sign-off reports since then have called for no RTL change: every miss that they showed lay in the
+physical flow (clock tree, power grid, port buffers, repair stages) and was worked there; what is still
+open is listed in ``signoff/pending``. The outline that the 54% starting utilization and the
 1.2 aspect ratio gave is fixed with it: a die of 177.552 x 211.680 um (37,584 um2) around a core of
 173.232 x 207.360 um (35,921 um2). A later RTL change needs a reason from a report, a review finding or
 a failing test, and must keep this outline.

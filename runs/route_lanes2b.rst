@@ -70,5 +70,4 @@ Other findings of this run and its trials
 - Port buffers under ``dont_touch`` stopped repair (RSZ-3006); ``-skip_buffer_removal`` keeps them.
 - Stitched on the global placement, two hops came out at 55 and 57 um after legalization; stitching
   now reads the legalized placement.
-- The GDS is streamed with KLayout's ``joined_paths`` setting; without it, sign-off's routing check
-  read split wires.
+- The GDS is now streamed with KLayout's ``joined_paths`` setting.
