@@ -76,3 +76,14 @@ the run did not reach the stage that measures them. Area is the standard-cell ar
      - 0
      - 8,603
      - `route_lanes2b.rst <route_lanes2b.rst>`_
+   * - ``route_lanes2c``
+     - 2
+     - sign-off (PASS)
+     - 69,050
+     - +13.7 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 8,585
+     - `route_lanes2c.rst <route_lanes2c.rst>`_
