@@ -36,7 +36,7 @@ Sign-off figures are from `signoff run signoff/olivine_cru.toml -D flow=build/fl
 | outline (frozen at RTL freeze) | about 1.2 times as tall as wide | die 177.552 x 211.680 um (37,584 um2), core 173.232 x 207.360 um (35,921 um2), ratio 1.200 | `route_lanes2c` |
 | pin edges | streams west and east, AHB, TAP and scan north | every one of 455 ports on its edge, pins on M4 and M5 | scripts/check_targets.py, `route_lanes2c` |
 | SLVT share | at most 25% of cells | 4.9% (3,389 of 69,048) on the final database | scripts/check_targets.py, `route_lanes2c` |
-| clock-gated flops | three quarters (plan) | 92.8% | `route_lanes2` |
+| clock-gated flops | three quarters (plan) | 92.8% (6,727 of 7,251) | scripts/check_targets.py, `route_lanes2c` |
 | 16 scan chains within 1%, hops up to 40 um | lockup latch at clock changes | 16 chains of 451 and 452 flops (0.22%), longest hop 39.0 um, 18 lockup latches; shift simulation 16 of 16 on the final database | `route_lanes2c` |
 | signal routing M1 to M7, power on M8 and M9 | | routed on M2 to M7, no overflow; sign-off drc, lvs and routing pass (0 opens, 0 shorts) | sign-off, `route_lanes2c` |
 | static IR drop | at most 2.4% at the storm workload's power | VDD 1.30% (8.17 mV) at the calendar SRAM, VSS 0.92%; power 65.5 mW | sign-off, `route_lanes2c` |
