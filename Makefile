@@ -11,13 +11,14 @@ export THREADS
 
 include flow/flow.mk
 
-.PHONY: help model-test bench early targets ci signoff power-sources
+.PHONY: help model-test bench early targets ci signoff release power-sources
 
 help:
 	@echo "make ci        checks that CI runs: lock, design, bench, mutants, coverage, flow to detailed placement, early sign-off, targets"
 	@echo "make place     synthesis through detailed placement"
 	@echo "make gds       on through the clock trees, shift-mode hold, routing, the ECO stage and fill to the GDS"
 	@echo "make signoff   full rebuild to GDS, the sign-off run, the project's own scripts and the hand-off views"
+	@echo "make release   the same with the sign-off run's release bars"
 	@echo "make views     hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist, mode SDCs"
 
 $(BUILD):
@@ -46,9 +47,10 @@ power-sources: $(FLOW_BUILD)/final.odb
 	@cmp $(FLOW_BUILD)/power.toml $(POWER_TOML) || \
 	  { echo "$(POWER_TOML) differs from the feed points of this build: copy $(FLOW_BUILD)/power.toml"; exit 1; }
 
-# Full rebuild to GDS, the sign-off run and the project's own scripts on the final database
-signoff: $(FLOW_BUILD)/final.gds power-sources
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD)
+# Full rebuild to GDS, the sign-off run and the project's own scripts on the final database.
+# A release runs the same with the release bars, under which nothing may be open.
+signoff release: $(FLOW_BUILD)/final.gds power-sources
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) $(if $(filter release,$@),--release)
 	$(MAKE) shift-sim SHIFT_SIM_ODB=$(FLOW_BUILD)/final.odb
 	$(MAKE) xprop-sim mbist-sim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
 	python3 scripts/check_targets.py --odb $(FLOW_BUILD)/final.odb
