@@ -43,9 +43,7 @@ ci: model-test bench early targets
 POWER_TOML := signoff/olivine_cru.power.toml
 
 power-sources: $(FLOW_BUILD)/final.odb
-	POWER_ODB=$< POWER_TOML=$(FLOW_BUILD)/power.toml $(OPENROAD) -exit scripts/power_sources.tcl
-	@cmp $(FLOW_BUILD)/power.toml $(POWER_TOML) || \
-	  { echo "$(POWER_TOML) differs from the feed points of this build: copy $(FLOW_BUILD)/power.toml"; exit 1; }
+	POWER_ODB=$< POWER_TOML=$(FLOW_BUILD)/power.toml POWER_COMMITTED=$(POWER_TOML) $(OPENROAD) -exit scripts/power_sources.tcl
 
 # Full rebuild to GDS, the sign-off run and the project's own scripts on the final database.
 # A release runs the same with the release bars, under which nothing may be open.
@@ -57,3 +55,4 @@ signoff release: $(FLOW_BUILD)/final.gds power-sources
 	$(MAKE) views
 
 include flow/netsim.mk
+include flow/handoff.mk

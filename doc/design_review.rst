@@ -166,3 +166,50 @@ by their ``+test`` argument.
      - Only one clock pulses in each capture cycle, as the chain definitions and capture constraints
        state. Shift keeps the common clock and lockup latches.
      - the sign-off run, capture mode
+
+Findings of implementation and sign-off
+=======================================
+
+The routed runs and their sign-off gave further cases. Those that changed the flow or the tests, and
+those read and left as they are, are kept here with the run that covers them. The run records are in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each SRAM clock pin hung on the nearest register leaf. Bank 0's pin sat 22.8 um from that leaf's
+       driver, and the far end of the net reached 68.9 ps of slew at TT against the 60 ps limit.
+     - sign-off miss
+     - Each SRAM clock pin gets a tree buffer of its own beside the pin, fed from the net that drives
+       the nearest leaf's buffer.
+     - clocks check of ``route_lanes2c`` and later runs
+   * - R2
+     - Hold repair after the clock trees added 4,893 buffers, 3,108 of them on scan hops. The chain
+       order followed placement alone, so 3,015 hops ran between flops of different clock gates,
+       whose subtrees arrive up to 45 ps apart at FF (up to 123 ps between a gate's flop and the
+       latest bare-clock leaf). A hop has only a clock-to-output delay against that skew.
+     - area and power
+     - The chain order counts a hop between clock gates 20 um more than its length. Hops between
+       gates fall to 370 and the hold buffers of the tree stage to 2,093.
+     - ``route_lanes2d``, scan stitch report and hold census
+   * - R3
+     - The project's own scripts (shift simulation, four-state simulation, MBIST simulation, the
+       targets script and the feed-point comparison) had no run on a bad input inside sign-off.
+     - check gap
+     - Each has a planted fault that sign-off repeats on every run, and the MBIST script's verdict
+       names the run that failed.
+     - faults check of every sign-off run
+   * - R4
+     - Mutants 20, 23 and 106 survive: an extra capture load after a flow-table write, lane 1's banks
+       enabled in idle cycles, and lane 1's candidate flag held high.
+     - none
+     - No change. None of the three changes a value at a port or in a register that is later used,
+       so no test can catch them, and they stay listed as survivors.
+     - mutant survivors record

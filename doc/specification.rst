@@ -982,7 +982,10 @@ Scan
 ----
 
 Scan is full mux-D with SDFH flops, in 16 chains whose lengths differ by at most 1%, ordered from
-placement. A DLLx1 lockup latch clocked by the launching clock sits wherever a chain changes among the
+placement. Within a chain, a hop between flops under different clock gates counts 20 um more than its
+length, so the order keeps each gate's flops together. The gates' subtrees are balanced against each
+other only to within about 45 ps at FF, and a hop is a hold path of one clock-to-output delay, so a
+hop from an early subtree into a late one needs hold buffers. A DLLx1 lockup latch clocked by the launching clock sits wherever a chain changes among the
 core, fabric and test clocks, and on any stitched hop longer than 40 um. The reset synchronizers, the
 TAP controller and instruction register, and the clock-gate latches stay off the chains, and no chain
 ends on a synchronizer's first stage. Every scan pin is timed against ``clk``, and each chain starts

@@ -132,15 +132,16 @@ $(FLOW_BUILD)/5_gplace.odb: $(FLOW_BUILD)/gplace.stamp
 # Scan stitching on the global placement, with the chain definition beside it
 SCAN_CHAINS := 16
 SCAN_HOP_UM := 40
+SCAN_GATE_PENALTY_UM := 20
 SCAN_LOCKUP_CELL := DLLx1_ASAP7_75t_L
-export SCAN_CHAINS SCAN_HOP_UM SCAN_LOCKUP_CELL
+export SCAN_CHAINS SCAN_HOP_UM SCAN_GATE_PENALTY_UM SCAN_LOCKUP_CELL
 
 .PHONY: stitch shift-sim
 
 stitch: $(FLOW_BUILD)/5_stitch.odb
 
 $(FLOW_BUILD)/stitch.stamp: $(FLOW_BUILD)/5_gplace.odb FORCE
-	$(call write_stamp,$< flow/scan_stitch.py,$(SCAN_CHAINS) $(SCAN_HOP_UM) $(SCAN_LOCKUP_CELL))
+	$(call write_stamp,$< flow/scan_stitch.py,$(SCAN_CHAINS) $(SCAN_HOP_UM) $(SCAN_GATE_PENALTY_UM) $(SCAN_LOCKUP_CELL))
 
 $(FLOW_BUILD)/5_stitch.odb: $(FLOW_BUILD)/stitch.stamp
 	$(call TIME_STAGE,5_stitch) $(OPENROAD) -exit -python -log $(FLOW_BUILD)/5_stitch.log flow/scan_stitch.py

@@ -54,6 +54,21 @@ def clock_domain(net, inverted=False, gated=False):
     raise RuntimeError(f"clock net {net.getName()} does not lead to a clock port")
 
 
+def nearest_gate(net):
+    """The clock gate nearest above a clock pin, or None for a flop on the bare clock."""
+    while True:
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        if inst.getMaster().getName().startswith("ICG"):
+            return inst.getName()
+        inputs = [pin for pin in inst.getITerms() if pin.isInputSignal()]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+
+
 # Chain flops and their clocks
 flops = []
 for inst in block.getInsts():
@@ -62,7 +77,8 @@ for inst in block.getInsts():
         continue
     domain, inverted, gated = clock_domain(inst.findITerm("CLK").getNet())
     assert not inverted, f"{inst.getName()} is clocked on the falling edge"
-    flops.append({"inst": inst, "role": role.getValue(), "clock": domain, "gated": gated, "at": center(inst)})
+    flops.append({"inst": inst, "role": role.getValue(), "clock": domain, "gated": gated, "at": center(inst),
+                  "gate": nearest_gate(inst.findITerm("CLK").getNet())})
 main_clock = Counter(flop["clock"] for flop in flops).most_common(1)[0][0]
 
 
@@ -121,17 +137,30 @@ assert chain == chain_count and not waiting, "chain lengths do not add up"
 
 # Path through a set of points, nearest neighbour first and then 2-opt on the
 # eight nearest neighbours of each point. The start is held, and so is the end if given.
-def short_path(points, start, end=None):
+# A step between points of different labels costs a penalty on top of its length.
+#
+# The labels are the flops' clock gates. Each gate's subtree is balanced against the
+# others only to within some 40 ps, and a hop from an early subtree into a late one
+# is a hold path of a clock-to-output delay against that skew: in the first full
+# rebuild, 3,108 of the 4,893 hold buffers of the tree stage stood on such hops.
+def short_path(points, start, end=None, labels=None, penalty=0.0):
+    def cost(first, second):
+        step = distance(points[first], points[second])
+        if labels is not None and labels[first] != labels[second]:
+            step += penalty
+        return step
+
     path = [start]
     left = set(range(len(points))) - {start, end}
     while left:
-        here = points[path[-1]]
-        path.append(min(left, key=lambda index: distance(here, points[index])))
+        here = path[-1]
+        path.append(min(left, key=lambda index: cost(here, index)))
         left.discard(path[-1])
     if end is not None:
         path.append(end)
     last = len(path) - 1 if end is not None else len(path)
-    near = {index: sorted(range(len(points)), key=lambda other: distance(points[index], points[other]))[1:9]
+    near = {index: sorted((other for other in range(len(points)) if other != index),
+                          key=lambda other: cost(index, other))[:8]
             for index in range(len(points))}
     improved = True
     while improved:
@@ -143,10 +172,10 @@ def short_path(points, start, end=None):
                 j = position[c]
                 if j <= i + 1 or j >= last:
                     continue
-                gain = distance(points[a], points[b]) - distance(points[a], points[c])
+                gain = cost(a, b) - cost(a, c)
                 if j + 1 < len(path):
                     d = path[j + 1]
-                    gain += distance(points[c], points[d]) - distance(points[b], points[d])
+                    gain += cost(c, d) - cost(b, d)
                 if gain > 1e-6:
                     path[i + 1:j + 1] = reversed(path[i + 1:j + 1])
                     position = {index: place for place, index in enumerate(path)}
@@ -177,7 +206,9 @@ def order_chain(chain, group):
         print(f"chain {chain}: no ungated flop of {main_clock}, ends on gated flops")
     rest = [flop for flop in main if flop is not first and flop is not last]
     points = [first["at"], last["at"]] + [flop["at"] for flop in rest]
-    order = [first] + [rest[index - 2] for index in short_path(points, 0, 1)[1:-1]] + [last]
+    labels = [first["gate"], last["gate"]] + [flop["gate"] for flop in rest]
+    path = short_path(points, 0, 1, labels, gate_penalty)
+    order = [first] + [rest[index - 2] for index in path[1:-1]] + [last]
     for domain in sorted({flop["clock"] for flop in group} - {main_clock}):
         block_flops = [flop for flop in group if flop["clock"] == domain]
         points = [flop["at"] for flop in block_flops]
@@ -196,6 +227,7 @@ def order_chain(chain, group):
 
 
 hop_limit = float(env["SCAN_HOP_UM"])
+gate_penalty = float(env["SCAN_GATE_PENALTY_UM"])
 
 
 def needs_lockup(before, after):
@@ -336,9 +368,11 @@ with open(f"{env['FLOW_BUILD']}/scan_chains.json", "w") as output:
     json.dump(handoff, output, indent=1)
 
 chain_lengths = [definition["length"] for definition in definitions]
+gate_changes = sum(1 for order in chains for before, after in zip(order, order[1:]) if before["gate"] != after["gate"])
 lines = [f"chains {len(definitions)}",
          f"flops {sum(chain_lengths)} ({min(chain_lengths)} to {max(chain_lengths)} a chain)",
          f"lockups {lockup_count}",
+         f"hops between clock gates {gate_changes} (penalty {gate_penalty:g} um)",
          f"longest hop {longest[0]:.1f} um ({longest[1]})"]
 for definition in definitions:
     segments = " ".join(f"{segment['clock']}:{segment['flops']}" for segment in definition["segments"])

@@ -44,15 +44,15 @@ wait $clean_job || true
 wait $stuck_job || true
 
 # Verdict
-result=0
+failed=()
 for run in clean stuck; do
   echo "--- $run"
   cat "$out/$run.log"
-  grep -q '^MBIST PASS' "$out/$run.log" || result=1
+  grep -q '^MBIST PASS' "$out/$run.log" || failed+=("$run")
 done
-if [[ $result == 0 ]]; then
+if [[ ${#failed[@]} == 0 ]]; then
   echo "MBIST SIM PASS"
 else
-  echo "MBIST SIM FAIL"
+  echo "MBIST SIM FAIL: ${failed[*]}"
+  exit 1
 fi
-exit $result

@@ -7,7 +7,8 @@
 # its centre line under the pad, as the pad's via array joins it along that length.
 #
 # Usage: openroad -no_init -exit scripts/power_sources.tcl
-#   with POWER_ODB (the database) and POWER_TOML (the file to write) in the environment.
+#   with POWER_ODB (the database) and POWER_TOML (the file to write) in the environment,
+#   and optionally POWER_COMMITTED, the committed copy that must equal the written file.
 set pitch 50.0
 set first 25.0
 set half_pad 8.0
@@ -77,3 +78,24 @@ foreach name {VDD VSS} {
 }
 close $out
 puts "power_sources: $bumps bumps, [llength $points(VDD)] VDD and [llength $points(VSS)] VSS points"
+
+# Comparison with the committed copy
+if {[info exists ::env(POWER_COMMITTED)]} {
+  set handle [open $::env(POWER_COMMITTED)]
+  set committed [split [read $handle] "\n"]
+  close $handle
+  set handle [open $::env(POWER_TOML)]
+  set written [split [read $handle] "\n"]
+  close $handle
+  if {$written ne $committed} {
+    set line 0
+    while {$line < [llength $written] && [lindex $written $line] eq [lindex $committed $line]} {
+      incr line
+    }
+    puts "power_sources: $::env(POWER_COMMITTED) differs from the feed points of this build\
+      at line [expr {$line + 1}], which reads '[string trim [lindex $committed $line]]' where this build\
+      writes '[string trim [lindex $written $line]]': copy $::env(POWER_TOML)"
+    exit 1
+  }
+  puts "power_sources: $::env(POWER_COMMITTED) equals the feed points of this build"
+}

@@ -1,4 +1,4 @@
-include = ["signoff/olivine_cru.limits.toml", "signoff/olivine_cru.power.toml"]
+include = ["signoff/olivine_cru.limits.toml", "signoff/olivine_cru.power.toml", "signoff/olivine_cru.faults.toml"]
 design = "design.json"
 
 # about 50,000 placed instances and twelve macros

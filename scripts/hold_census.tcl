@@ -1,0 +1,156 @@
+# Census of the hold buffers of a stage's database, and of the hold paths before repair
+#
+# Loads HOLD_STAGE (default 7_cts) with the functional constraints and scan_en free, as
+# the flow's repair saw it. Counts the hold buffers by the endpoint that each chain
+# feeds, then removes them and reads every endpoint's hold slack at FF below the
+# flow's margin, split into launch-to-capture skew, data delay and hold requirement.
+set stage_input [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "7_cts"}]
+set stage_constraints 1
+set ::clock_tree_built 1
+source flow/load_corners.tcl
+foreach clock [all_clocks] { set_propagated_clock $clock }
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set out [open $::env(CENSUS_OUT) w]
+set margin [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]
+
+proc endpoint_class {term} {
+  set inst [$term getInst]
+  set master [$inst getMaster]
+  set pin [[$term getMTerm] getName]
+  if {[$master isBlock]} { return sram }
+  if {[regexp {^(SDFH|DFF|SDFL|DFFL)} [$master getName]]} {
+    if {$pin eq "SI"} { return scan_in }
+    if {$pin eq "SE"} { return scan_enable }
+    return flop_d
+  }
+  if {[string match DLL* [$master getName]]} { return lockup }
+  if {[string match ICG* [$master getName]]} { return clock_gate }
+  return logic
+}
+
+# Hold buffers by what their chains end at
+proc chain_ends {inst} {
+  set ends {}
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return $ends }
+  set net [$output getNet]
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    if {[string match hold* [[$term getInst] getName]]} {
+      lappend ends {*}[chain_ends [$term getInst]]
+    } else {
+      lappend ends [endpoint_class $term]
+    }
+  }
+  if {[llength [$net getBTerms]]} { lappend ends port }
+  return $ends
+}
+set census [dict create]
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  lappend buffers [$inst getName]
+  set ends [lsort -unique [chain_ends $inst]]
+  set class [expr {[llength $ends] == 1 ? [lindex $ends 0] : "mixed"}]
+  dict incr census $class
+}
+puts $out "hold buffers in $stage_input: [llength $buffers]"
+dict for {class count} $census {
+  puts $out [format "  %-12s %6d" $class $count]
+}
+
+# Hold paths with the buffers taken out
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+  estimate_parasitics -placement
+}
+puts $out "\nendpoints under the ${::env(HOLD_MARGIN_PS)} ps margin at FF, hold buffers removed"
+set rows [dict create]
+set worst [dict create]
+foreach corner {ff ss} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set pin [$path pin]
+    if {[catch {sta::sta_to_db_pin $pin} term] || $term eq "NULL"} {
+      set class port
+    } else {
+      set class [endpoint_class $term]
+    }
+    set start_clock [get_property [get_property $path startpoint_clock] name]
+    set end_clock [get_property [get_property $path endpoint_clock] name]
+    if {$start_clock ne $end_clock} { set class "$class ($start_clock to $end_clock)" }
+    set slack [expr {1e12 * [$path slack]}]
+    set capture [expr {1e12 * [$path target_clk_delay]}]
+    set skew [expr {-1e12 * [$path clk_skew]}]
+    set data [expr {1e12 * [$path data_arrival_time] - ($capture - $skew)}]
+    set required [expr {1e12 * [$path margin]}]
+    set rest [expr {1e12 * [$path data_required_time] - $capture - $required}]
+    set key "$corner $class"
+    dict lappend rows $key [list $slack $skew $data $required $rest]
+    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $slack [get_full_name $pin] $skew $data $required]
+    }
+  }
+}
+puts $out [format "%-40s %6s %6s %8s %8s %8s %8s %8s" class ends "<0 ps" "worst" "skew" "data" "hold" "uncert"]
+dict for {key list} $rows {
+  set count [llength $list]
+  set negative 0
+  set skew_sum 0.0
+  set data_sum 0.0
+  set hold_sum 0.0
+  set rest_sum 0.0
+  foreach row $list {
+    lassign $row slack skew data required rest
+    set rest_sum [expr {$rest_sum + $rest}]
+    if {$slack < 0} { incr negative }
+    set skew_sum [expr {$skew_sum + $skew}]
+    set data_sum [expr {$data_sum + $data}]
+    set hold_sum [expr {$hold_sum + $required}]
+  }
+  puts $out [format "%-40s %6d %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $key $count $negative \
+    [lindex [dict get $worst $key] 0] [expr {$skew_sum / $count}] [expr {$data_sum / $count}] \
+    [expr {$hold_sum / $count}] [expr {$rest_sum / $count}]]
+}
+puts $out "\n(means over the class: skew is capture minus launch clock arrival, data the launch clock pin to the endpoint, hold the library hold time, uncert the uncertainty less pessimism removal)"
+puts $out "\nworst endpoint of each class"
+dict for {key row} $worst {
+  lassign $row slack pin skew data required
+  puts $out [format "%-40s %8.1f  %s (skew %.1f, data %.1f, hold %.1f)" $key $slack $pin $skew $data $required]
+}
+
+# Arrival of clk at its registers by the clock gate above them, FF corner
+proc gate_above {term} {
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return ungated }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ungated
+}
+lassign [::clock_arrival::measure clk] name pins means
+set groups [dict create]
+dict for {pin corners} $pins {
+  if {![dict exists $corners ff]} continue
+  set term [sta::sta_to_db_pin $pin]
+  dict lappend groups [gate_above $term] [expr {1e12 * [dict get $corners ff]}]
+}
+puts $out "\nclk arrival at FF by clock gate (ps)"
+puts $out [format "%-48s %6s %8s %8s %8s" gate sinks mean min max]
+set lines {}
+dict for {gate times} $groups {
+  set count [llength $times]
+  lappend lines [list $gate $count [expr {[tcl::mathop::+ {*}$times] / $count}] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+foreach line [lsort -real -index 2 $lines] {
+  puts $out [format "%-48s %6d %8.1f %8.1f %8.1f" {*}$line]
+}
+close $out
