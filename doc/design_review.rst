@@ -213,3 +213,13 @@ runs/.
      - No change. None of the three changes a value at a port or in a register that is later used,
        so no test can catch them, and they stay listed as survivors.
      - mutant survivors record
+   * - R5
+     - The worst static drop sits at SRAM supply pins on the south edge: VDD 1.30% (8.17 mV) at the
+       calendar SRAM and VSS 0.92% at a rate bank. The macros draw 57.7 of the 65.5 mW, and the
+       calendar in the south-east corner has only two VDD bumps in reach, one of them a pad past the
+       east edge that feeds a single M9 strap.
+     - none
+     - No change. The drop is the calendar's own current through the M8 and M9 mesh (7.0 of the
+       8.17 mV), and the straps reach the edge. The calendar could draw twice its estimate before
+       the corner reached the 2.4% limit.
+     - ir check of every sign-off run, IR map record
