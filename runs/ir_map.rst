@@ -160,9 +160,8 @@ times the storm power the worst drop is 1.62% against 3%.
 Not done
 ========
 
-No grid variant was built or analysed. Run ``route_lanes2d``, with its new chain order and 3,000
-fewer hold buffers, was not mapped. Its macros and grid are those analysed here, so the cause should
-stand, but its figures were not read. The figures by layer come from our own OpenROAD run, with the
+No grid variant was built or analysed. Run ``route_lanes2d`` was not mapped (its check's figures
+follow below). The figures by layer come from our own OpenROAD run, with the
 solver's heat map dumped at 1 um (10 um on M9), not from sign-off. The rail drop at the east bank
 column's row ends was found but not followed further. The macro powers are estimates, as the
 specification says.
