@@ -87,3 +87,19 @@ the run did not reach the stage that measures them. Area is the standard-cell ar
      - 0
      - 8,585
      - `route_lanes2c.rst <route_lanes2c.rst>`_
+   * - ``route_lanes2d``
+     - 2
+     - sign-off (PASS), chains kept within clock gates
+     - 66,044
+     - +16.9 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 8,368
+     - `route_lanes2d.rst <route_lanes2d.rst>`_
+
+Records that belong to no single flow run: `mutant_survivors.rst <mutant_survivors.rst>`_ (the three
+surviving mutants), `own_scripts_faults.rst <own_scripts_faults.rst>`_ (the planted faults of the
+project's own scripts), `views_readback.rst <views_readback.rst>`_ (the hand-off views read back under
+a wrapper) and `ir_map.rst <ir_map.rst>`_ (the cause of the worst static drop).
