@@ -211,7 +211,8 @@ runs/.
        enabled in idle cycles, and lane 1's candidate flag held high.
      - none
      - No change. None of the three changes a value at a port or in a register that is later used,
-       so no test can catch them, and they stay listed as survivors.
+       so no test can catch them, and they stay listed as survivors. From run ``route_lanes2d`` on,
+       the mutant check sets mutant 20 aside by its own rule and draws another.
      - mutant survivors record
    * - R5
      - The worst static drop sits at SRAM supply pins on the south edge: VDD 1.30% (8.17 mV) at the

@@ -102,7 +102,9 @@ Placement adds taps, the scan swap and repair buffers, so even two lanes land so
 The first placement at two lanes (run ``place_lanes2`` in runs/) has 55,008 placed standard cells
 without taps. Run ``route_lanes2``, in which synthesis keeps late enables off clock gates, has 60,719
 at placement and 68,546 once the clock trees and hold buffers are in, so the planned size of about
-50,000 instances is corrected to about 61,000 placed cells at the fewest lanes the plan allows.
+50,000 instances is corrected to about 61,000 placed cells at the fewest lanes the plan allows. The
+released block (run ``release_1_0``) has 66,044 standard cells after the ECO stage, of which 1,157
+are clock buffers and 3,094 hold buffers.
 
 .. list-table:: Fixed sizes
    :header-rows: 1

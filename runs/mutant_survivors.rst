@@ -126,3 +126,8 @@ Figures
 
 Only the lock, design, bench, coverage and mutant checks were run. Gate simulation and the layout
 checks were not, since nothing under ``rtl/`` or ``tb/`` changed.
+
+In the sign-off runs ``route_lanes2d`` and ``release_1_0`` the mutant check set mutant 20 aside by its
+own rule (``all: set aside by rule, without proof, and redrawn: 20``, a change of only a RAM's idle
+pins or unused reads, which agrees with the reasoning above) and caught the mutant drawn in its place.
+Those runs report 29 of 30 and 19 of 20, with survivors 23 and 106 as above.
