@@ -98,6 +98,17 @@ the run did not reach the stage that measures them. Area is the standard-cell ar
      - 0
      - 8,368
      - `route_lanes2d.rst <route_lanes2d.rst>`_
+   * - ``release_1_0``
+     - 2
+     - sign-off (PASS, release bars), fresh clone of 2d0656b
+     - 66,044
+     - +16.9 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 8,368
+     - `release_1_0.rst <release_1_0.rst>`_
 
 Records that belong to no single flow run: `mutant_survivors.rst <mutant_survivors.rst>`_ (the three
 surviving mutants), `own_scripts_faults.rst <own_scripts_faults.rst>`_ (the planted faults of the
