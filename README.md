@@ -16,7 +16,7 @@ rate-bank columns and the flow table in the middle, and the pacer strip with the
 
 **Release 1.0** is commit 2d0656b. At that commit, from a fresh clone with an empty build folder and
 eight flow threads, `make release` (run `release_1_0`) rebuilt the block to GDS and gave
-`SIGNOFF PASS olivine_cru: 29 passed` with the release bars, in all four modes (`func`, `shift`,
+`SIGNOFF PASS olivine_cru: 30 passed` with the release bars, in all four modes (`func`, `shift`,
 `capture`, `bist`) at both corners, and the project's own scripts and the hand-off views followed. A
 second fresh clone at the same commit ran `make signoff` (run `clean_signoff`) with the same result.
 `signoff/pending` is empty. See runs/release_1_0.rst.
@@ -27,6 +27,7 @@ What is open, each written down in the records:
 - Equivalence is proved with `scan_en` and `test_mode` at 0 only.
 - The drc deck runs on sampled windows of the die, and markers of rules that stock ASAP7 blocks break are not judged.
 - Two mutants survive (23 and 106), because no port or register shows them (runs/mutant_survivors.rst).
+- The clock slew at TT (57.5 ps against 60) and the `clk` port registers (52.8 ps from the mean against a 55.6 ps window) have little margin left.
 
 The integration notes for the chip team are in doc/integration.rst.
 
