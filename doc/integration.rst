@@ -817,9 +817,10 @@ Timing models
   The Liberty views were read back under a wrapper and compared port by port with the block's own
   timing on the same database (runs/views_readback.rst). Without derates the two agree exactly. With
   the block's 5% OCV, which ``write_timing_model`` leaves out of its check arcs, the block needs up to
-  35 ps more setup and 30 ps more hold at its inputs than the model states, so the top must add that
-  margin. The model keeps only the late clock-to-output delay, so a hold check at a receiver of the
-  block's outputs is optimistic by up to 86 ps at SS and must use the netlist with its SPEF.
+  37 ps more setup and 31 ps more hold at its inputs than the model states at SS (run ``release_1_0``),
+  so the top must add that margin. The model keeps only the late clock-to-output delay, so a hold
+  check at a receiver of the block's outputs is optimistic by up to 171 ps at SS and must use the
+  netlist with its SPEF.
 
 SRAM power
   The SRAM power is the estimate of 2.0 or 3.0 mW a macro at one access a cycle. The storm workload's

@@ -3,8 +3,8 @@ Hand-off views read back at SS and FF
 =====================================
 
 The hand-off views of ``olivine_cru`` were written from the full rebuild in ``build/flow`` whose
-final database was written at 20:04 UTC on 22 December, from commit 8e147d1 with the working tree's
-change to ``flow/cts.tcl``. We copied that build's ``final.odb``, ``final.v``, ``final.def``,
+final database was written at 20:04 UTC on 22 December, from the flow of commit 8e147d1 (its stage
+reports equal those of run ``route_lanes2c``). We copied that build's ``final.odb``, ``final.v``, ``final.def``,
 ``final.gds`` and ``scan_chains.json`` into ``build/h_views/flow`` and ran, at four threads::
 
     make views FLOW_BUILD=build/h_views/flow FLOW_THREADS=4 -o build/h_views/flow/final.gds
@@ -264,3 +264,14 @@ The GDS was copied and not opened, and the abstract LEF was used for linking onl
 compared with the layout. Every figure that passes an SRAM rests on its typical-only Liberty view and
 is an estimate. The per-port figures are in ``build/h_views/flow/handoff/readback``
 (``ports_compare_ss.tsv``, ``ports_compare_ff.tsv``), which is not committed.
+
+Views of release 1.0
+====================
+
+In the fresh clone of run ``release_1_0``, ``make views-readback FLOW_THREADS=4`` ran once more on
+the views that ``make release`` had written (``release_1_0/readback_compare_ss.txt`` and
+``readback_compare_ff.txt``). The picture is the same. Without derates model and block agree, and
+with them the block needs up to 36.9 ps more setup (``release_ready``) and 31.3 ps more hold
+(``scan_in[10]``) at SS than the model states, 22.6 and 18.8 ps at FF. The model's earliest
+clock-to-output is up to 170.8 ps late at SS (``rate_update_valid``) and 96.2 ps at FF. Its latest
+clock-to-output is 3.2 to 7.9 ps longer than the block's, on the safe side.
