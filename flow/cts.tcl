@@ -15,9 +15,13 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Tree
+# Tree. No tree buffer can stand on the macro columns, so a leaf cluster that spans a
+# column is driven from one side across it: in run route_lanes2d such a leaf net of the
+# pacer's write gate ran 43 um over the flow table and reached 57.5 ps of slew at TT.
+# Clusters are kept narrower than the columns' channels.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -obstruction_aware \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
   -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER)
 
 # The leaves of a clock's tree: the nets of its buffers that drive flops and no

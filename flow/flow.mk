@@ -123,7 +123,27 @@ $(FLOW_BUILD)/pdn.stamp: $(FLOW_BUILD)/3_scan.odb FORCE
 $(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/pdn.stamp
 	$(call TIME_STAGE,4_pdn) $(OPENROAD) -exit -log $(FLOW_BUILD)/4_pdn.log flow/pdn.tcl
 
-$(FLOW_BUILD)/gplace.stamp: $(FLOW_BUILD)/4_pdn.odb FORCE
+# Spare cells for metal-only ECOs: a cluster every 20 um each way, fixed before placement
+SPARE_PITCH_UM := 20
+SPARE_OFFSET_UM := 8 2
+SPARE_ROWS := DFFASRHQNx1_ASAP7_75t_L:1 DFFHQNx1_ASAP7_75t_L:1 XOR2x1_ASAP7_75t_L:1 / \
+  NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 INVx2_ASAP7_75t_L:2 AOI21x1_ASAP7_75t_L:1 \
+  OAI21x1_ASAP7_75t_L:1 BUFx4_ASAP7_75t_L:1 TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1
+SPARE_TIE_HIGH := TIEHIx1_ASAP7_75t_L
+SPARE_TIE_LOW := TIELOx1_ASAP7_75t_L
+export SPARE_PITCH_UM SPARE_OFFSET_UM SPARE_ROWS SPARE_TIE_HIGH SPARE_TIE_LOW
+
+.PHONY: spares
+
+spares: $(FLOW_BUILD)/4_spares.odb
+
+$(FLOW_BUILD)/spares.stamp: $(FLOW_BUILD)/4_pdn.odb FORCE
+	$(call write_stamp,$< flow/spares.py,$(SPARE_PITCH_UM) $(SPARE_OFFSET_UM) $(SPARE_ROWS) $(SPARE_TIE_HIGH) $(SPARE_TIE_LOW))
+
+$(FLOW_BUILD)/4_spares.odb: $(FLOW_BUILD)/spares.stamp
+	$(call TIME_STAGE,4_spares) $(OPENROAD) -exit -python -log $(FLOW_BUILD)/4_spares.log flow/spares.py
+
+$(FLOW_BUILD)/gplace.stamp: $(FLOW_BUILD)/4_spares.odb FORCE
 	$(call write_stamp,$< $(FLOW_SDC_INPUTS) flow/load.tcl flow/global_place.tcl,$(PLACE_DENSITY) $(TIMING_LIBS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER))
 
 $(FLOW_BUILD)/5_gplace.odb: $(FLOW_BUILD)/gplace.stamp

@@ -1,5 +1,5 @@
 # Global placement, timing-driven against the functional constraints, and repair
-set stage_input 4_pdn
+set stage_input 4_spares
 set stage_constraints 1
 source flow/load.tcl
 

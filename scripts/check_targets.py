@@ -153,7 +153,8 @@ def main():
     instances = list(block.getInsts())
     macros = [inst for inst in instances if inst.getMaster().isBlock()]
     cells = [inst for inst in instances if not inst.getMaster().isBlock()]
-    logic = [inst for inst in cells if not is_physical(inst.getMaster())]
+    # Spare cells are tied off and stay off the chains and clock trees
+    logic = [inst for inst in cells if not is_physical(inst.getMaster()) and not inst.getName().startswith("spare_")]
 
     check_outline(block, core)
     check_frozen(die, args.frozen_die)
