@@ -1,133 +1,152 @@
-=================================
-Mutant survivors 20, 23 and 106
-=================================
+=====================================
+Mutant survivors and activity checks
+=====================================
 
-The mutant check left the same three survivors in the sign-off runs ``signoff_lanes2``,
-``route_lanes2b`` and ``route_lanes2c``. We worked through each in the RTL to find what it changes
-and whether a test at the ports or through the registers could see it. None of the three can be seen
-there, so no test was added, the testbench is unchanged and all three stay survivors. The reasons
-follow, one survivor at a time.
+The testbench checks the SRAM activity of the block as well as its ports and data, because the
+macros draw most of its power (57.70 of 65.53 mW in the storm workload of run ``release_1_0``). Each
+macro model in ``tb/models`` samples its own chip enable, write enable and address on the falling
+clock edge and publishes them in the package ``macro_activity`` (``tb/models/macro_activity.svh``). The bench reads the package in every cycle and
+judges each access against the access rules of the specification. The macro instances keep their
+names and pins in every netlist, so the same checks run on the RTL, in the mutant builds and in gate
+simulation of the synthesized and the final netlist. The bench itself names nothing inside the
+design, as the sign-off design check requires (item ``bench/inside``).
 
-This run is ``signoff run signoff/olivine_cru.toml --only lock,design,bench,coverage,mutants -j 4``
-on commit 8e147d1, with ``rtl/`` and ``tb/`` as committed and the mutant draw that the tool fixes.
-It repeats the notes of ``route_lanes2c``::
-
-    PASS  mutants      2 of 2 items passed, 237 s
-            note: survivor 20 (all): rtl/cru_sram_2048x39.sv:49: '~macro_we' stuck at 1, in the logic of u_pacer.u_flow_table.read_pending
-            note: survivor 23 (all): rtl/cru_lane.sv:591: 'sweep_write | port_pacer_read[k]' stuck at 1 in 'sweep_write | port_pacer_read[k] | (port_pacer_write[k] & pacer_wvalid)', in the logic of gen_lane[1].u_lane.bank_ce
-            note: control: set aside by rule, without proof, and redrawn: 92. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
-            note: survivor 106 (control): rtl/cru_lane.sv:236: gen_lane[1].u_lane.candidate_valid stuck at 1
+Checks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 40 20
+   :widths: 18 57 25
 
-   * - Survivor
-     - Mutation
-     - What changes
-     - Seen at a port or register
-   * - 20
-     - flow-table capture enabled after a write as well as after a read
-     - the capture register reloads the word it already holds
-     - no
-   * - 23
-     - a bank of lane 1 enabled in every cycle
-     - idle cycles become reads at the candidate's row, and the capture register changes after
-       the cycle in which its word is used
-     - no
-   * - 106
-     - lane 1 always sees a candidate flow
-     - the capture stage is clocked in every cycle, and the grant term that it opens can't be
-       met in lane 1
-     - no
+   * - Check
+     - Rule
+     - *Olivine-CRU specification*
+   * - Rate-bank pairing
+     - Every enabled cycle of a rate bank is a pacer read in T + 3 with its write of the same row in
+       T + 10, or a cut read in c with its write-back in c + 3. A forwarded cut writes three cycles
+       after the holder's write to the same row. A read that no write follows is accepted only while
+       the bench holds an open cut of that very flow, because a refused cut may already have read
+       its row.
+     - Bank arbitration and forwarding, Cuts
+   * - Window schedule
+     - The flow table and the calendar read only in phases 0 and 1 of a window and write only in
+       phases 2 and 3. Phase 0 of the first window is the cycle after the sweep's last flow-table
+       write.
+     - Pacer (Window schedule), Memories (Initialization sweep)
 
-Survivor 20
-===========
+Both checks are judged while the ports are open and no core reset or MBIST run is in progress, which
+leaves out the sweep and BIST, the other two users of the banks. A rate-bank access is judged seven
+cycles late, once its later partner can be seen. Each run prints its counts, for example the storm
+workload on RTL and on both netlists::
 
-The mutant sets ``read_pending`` after every enabled access of the flow table, so the capture
-register also loads after a write. The macro model holds its read data on a write and on a disabled
-cycle (*Olivine-CRU specification*, section Memories), so what the register loads after a write is
-the word of the last read, which the register captured at least one edge earlier. A read right after
-the write changes the macro's read data only on the edge of that extra capture, so the capture still
-sees the old word. The register therefore never changes value. The only difference is before the
-first read after power-on, when the two registers start from unrelated values, and the pacer uses
-the flow-table word only after a read of its own. The change is one more clock pulse on the capture
-register, which only power analysis would see.
+    activity: 64592 rate-bank accesses judged, 838 of them reads of refused cuts, and 48557 flow-table and calendar accesses
 
-Survivor 23
-===========
+The twelve RTL runs take 3.3 s together, as before, and the runs on the final netlist of
+``build/flow_x`` take 22.9 s from one start, under the 40 s that the sign-off allows.
 
-With the first two terms stuck at 1, ``bank_ce`` of lane 1 is high in every cycle. The argument is
-the same for each of the lane's banks (1, 3, 5 and 7 at two lanes). The write enable is unchanged.
-The only cycle in which the mutant could let through a write that the RTL blocks is a booked pacer
-write without ``pacer_wvalid``, and that never occurs, because both come from the same pop, land in
-the same cycle and are cleared by the same core reset. So the bank is written exactly as before, and
-every cycle that had no access becomes a read of the candidate cut's row, or of row 0 while the lane
-is idle.
-
-Such a read only reloads the bank's capture register. The pacer samples a rate word in the one cycle
-in which it is guaranteed stable (*Olivine-CRU specification*, section Bank arbitration and
-forwarding), and a cut takes its word in its multiply stage, the first cycle in which the captured
-word is visible. An extra read in the following cycle changes the capture register one edge after
-that use. The RTL already relies on this for a cut read that loses the lock compare. No unit reads a
-rate bank's capture register in any other cycle, and macro contents, records, releases and counters
-are all unchanged.
-
-Survivor 106
+Mutant check
 ============
 
-``candidate_valid`` gates the grant and the clock of the capture stage. Stuck at 1 in lane 1, it
-changes something only while the lane has no candidate. The candidate flow is then 0 and selects no
-bank of lane 1, so the bank-open term is 0 and a grant would need forwarding. Forwarding needs a
-pacer booking of flow 0 in its final cycle, or a write-back of flow 0, in lane 1. A booking is taken
-only for a flow in the lane's own banks, and a write-back follows a grant of such a flow, so neither
-can name flow 0, which lives in bank 0 of lane 0. No false cut is ever granted. The capture
-registers now load in every cycle, but the multiply stage takes them only after a grant, as before.
-In lane 0 the same mutant can grant a false cut of flow 0 while flow 0 is written back or released.
-
-How we checked
-==============
-
-Besides the reasoning above, each mutant was simulated side by side with the unchanged RTL in one
-model under the bench's twelve runs, at seeds 1 to 3, with every output compared at every edge of
-its clock. None of the three showed a difference at any output. In the survivor 23 model, a booked
-pacer write without ``pacer_wvalid`` never occurred, and every rate word that the pacer or lane 1
-used had been read exactly two cycles before. As a control, the same comparison with
-``candidate_valid`` stuck at 1 in lane 0 differed in the storm, collision and calendar runs. This
-model was a one-off in a scratch build folder and is not part of the repository.
-
-Figures
-=======
+Both runs are ``signoff run signoff/olivine_cru.toml`` with ``-j 4`` on commit af8dfc9, whose
+``rtl/`` is the frozen RTL. The run before is ``--only design,bench,mutants --out build/so_before``
+in a ``git archive`` export of that commit in ``build/h_bench/before``, with the committed
+testbench. The run after is ``--only lock,design,bench,mutants --out build/h_bench/so_mut`` in the
+working tree with the testbench changes of this record. The tool draws the same mutants in both.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 30 30
 
    * - Figure
-     - ``route_lanes2c``
-     - This run
-   * - bench runs passing
-     - 12 of 12
-     - 12 of 12
-   * - line coverage
-     - pass
-     - 98.7% (945 of 957)
-   * - branch coverage
-     - pass
-     - 95.5% (465 of 487)
+     - Before
+     - After
    * - mutants caught, all modules
-     - survivors 20 and 23
-     - 28 of 30, survivors 20 and 23
+     - 29 of 30, survivor 23, mutant 20 set aside
+     - 29 of 30, survivor 20
    * - mutants caught, control logic
-     - survivor 106
-     - 19 of 20, survivor 106, one set aside and redrawn
-   * - latency, release interval
-     - 11, 4
-     - 11, 4
+     - 19 of 20, survivor 106, mutant 92 set aside
+     - 19 of 20, survivor 106, mutant 92 set aside
+   * - mutant 23
+     - survived
+     - caught by ``test=latency``
+   * - design, bench
+     - pass, 12 of 12 runs
+     - pass, 12 of 12 runs, ``bench/inside`` 0 places
+   * - coverage (``--only coverage``, ``build/h_bench/so_cov``)
+     - 98.7% of lines, 95.5% of branches (run ``release_1_0``)
+     - 98.7% (945 of 957), 95.5% (465 of 487)
+   * - gate simulation (``--only gatesim -D flow=build/flow_x``, ``build/h_bench/so_gates``)
+     - not run
+     - 24 of 24 items, both netlists, three random starts and all ones
 
-Only the lock, design, bench, coverage and mutant checks were run. Gate simulation and the layout
-checks were not, since nothing under ``rtl/`` or ``tb/`` changed.
+Mutant 23 enables the rate banks of lane 1 in every cycle without an access. Its command file
+``mutants/runs/23.log.cmd`` of the run after repeats the latency run, which now fails at the first
+judged cycle::
 
-In the sign-off runs ``route_lanes2d`` and ``release_1_0`` the mutant check set mutant 20 aside by its
-own rule (``all: set aside by rule, without proof, and redrawn: 20``, a change of only a RAM's idle
-pins or unused reads, which agrees with the reasoning above) and caught the mutant drawn in its place.
-Those runs report 29 of 30 and 19 of 20, with survivors 23 and 106 as above.
+    ERROR cycle 2140: rate bank 1 reads row 0 (flow 1) in cycle 2133, and no cut or pacer access pairs with it
+    2164 cycles, 0 notifications, 0 rate updates, 0 enqueues, 0 releases
+    BENCH FAIL (25 errors)
+
+Survivors 20 and 106
+====================
+
+Both survivors add clock pulses behind a clock gate and nothing else. Mutant 20 opens the capture
+gate of the flow table in the cycle after every write (2,048 times in the sweep, then once for each
+relink, enqueue and splice write), and the capture register reloads the read data that the macro
+model holds through a write. Mutant 106 opens the capture-stage gate of lane 1 in every cycle, and
+the capture registers load the empty candidate, which the multiply stage takes only after a grant.
+In both, every macro pin, port and register value stays as it was, so the only place the activity
+shows is the enable of a ``cru_clock_gate`` cell inside the design.
+
+The bench can't probe a clock-gate cell under the sign-off rules. We tried a version that bound
+probes into the four macro models and into ``ICGx1_ASAP7_75t_R``. It required every capture register
+to load exactly in the cycle after a read of its macro, and each lane's capture, multiply, write-back
+and record gates to open only while the lane had a cut open. In a scratch build it failed all twelve
+runs under each of the mutants 20, 23 and 106, and the mutant check on commit af8dfc9 gave 30 of 30
+and 20 of 20 (``build/h_bench/so_mut_bind``). The design check failed it, though::
+
+    FAIL  design       13 of 14 items passed, 22 s
+            fail bench/inside: 5 places where the bench reaches inside the design: tb/olivine_cru_activity.svh:77 bind fakeram_256x128, ...
+
+The gate netlists are also flattened into unnamed nets before gate simulation, so a clock-gate probe
+would have nothing to bind to there. That version was not kept, and 20 and 106 stay survivors.
+
+Mutant 20 set aside or counted
+------------------------------
+
+The tool sets a survivor aside when a proof shows that it changes only a RAM's idle pins or unused
+reads. For mutant 20 this is a PDR run under a CPU limit of 15 s (``mutants/proofs/spread20.log``).
+In the run before it ended ``Property proved.  Time =    13.36 sec``, so 20 was set aside and
+mutant 30 was drawn in its place and caught (29 of 30). In the run after, on a busy machine (load
+average 15 on 15 cores), the proof ran out of time and left an empty log, so 20 counted as a
+survivor, also 29 of 30. The clean ``make signoff`` of an earlier commit on another machine counted
+20 as a survivor beside 23 (28 of 30), where this machine's sign-off runs set it aside (29 of 30).
+A proof that needs 13.4 s of a 15 s limit is the likely cause, although we did not read that
+machine's logs. Our run gives 29 of 30 with 20 counted. With 23 caught, the check gives 30 of 30
+whenever 20 is set aside, and both results clear the bar of 26 of 30.
+
+Checks seen to fail
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Bad input
+     - Result
+   * - Rate-bank pairing
+     - mutant 23, through its own command file above, and in a scratch build of the mutant netlist
+     - the latency run of the command file fails, and in the scratch build all twelve runs fail
+   * - Window schedule
+     - a copy of ``rtl/cru_pacer.sv`` in ``build/h_bench/rtl_fault`` (not in the repository) that
+       also enables the calendar for a read in phase 3 of every window
+     - all twelve runs fail with ``calendar reads address 1 in phase 3 of its window, cycle 2129``,
+       where the committed testbench passes all twelve
+
+The macro models are also read by other checks and by the project's own scripts, so these were run
+again on the final netlist of ``build/flow_x``. ``signoff run signoff/olivine_cru.toml --only
+equiv,rtl,macros,power,faults -j 4 -D flow=build/flow_x`` passed all five (power 65.528 mW), and
+``scripts/mbist_sim.sh`` (``MBIST SIM PASS``) and ``scripts/xprop_sim.sh`` (``XPROP PASS``) pass in
+Icarus. The layout, timing and crossing checks were not run, and neither was a full sign-off run,
+because nothing outside ``tb/`` changed.
