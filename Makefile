@@ -11,7 +11,7 @@ export THREADS
 
 include flow/flow.mk
 
-.PHONY: help model-test bench early targets ci signoff release power-sources
+.PHONY: help model-test bench early targets ci signoff release power-sources spare-report
 
 help:
 	@echo "make ci        checks that CI runs: lock, design, bench, mutants, coverage, flow to detailed placement, early sign-off, targets"
@@ -52,7 +52,15 @@ signoff release: $(FLOW_BUILD)/final.gds power-sources
 	$(MAKE) shift-sim SHIFT_SIM_ODB=$(FLOW_BUILD)/final.odb
 	$(MAKE) xprop-sim mbist-sim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
 	python3 scripts/check_targets.py --odb $(FLOW_BUILD)/final.odb
+	$(MAKE) spare-report
 	$(MAKE) views
+
+# Spare cells of the final database, by type, area share and reach, with their map
+spare-report: $(FLOW_BUILD)/final.odb
+	python3 scripts/spare_report.py --odb $< --report $(FLOW_BUILD)/reports/spares_final.txt \
+	  --map $(FLOW_BUILD)/reports/spares_map.json
+	klayout -zz -rd map_file=$(FLOW_BUILD)/reports/spares_map.json -rd png_file=$(FLOW_BUILD)/reports/spares_map.png \
+	  -r scripts/spare_map.py
 
 include flow/netsim.mk
 include flow/handoff.mk

@@ -21,11 +21,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Scan enable is held by case analysis, at 1 in shift and at 0 in every other mode, so each mode times only its own paths.
-set_case_analysis $scan_enable [get_ports scan_en]
+# Scan enable is held by case analysis at 1 in shift and at 0 in func and bist, so each of those modes times only its own
+# paths. Capture times it as an input instead.
+if {$scan_enable ne "timed"} {
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
 
-# Test mode is held by case analysis, at 1 in shift and capture where the reset synchronizers are bypassed, and at 0 otherwise.
-set_case_analysis $test_enable [get_ports test_mode]
+# Test mode is held by case analysis at 1 in shift, where the reset synchronizers are bypassed, and at 0 in func and bist.
+# Capture times it as an input.
+if {$test_enable ne "timed"} {
+  set_case_analysis $test_enable [get_ports test_mode]
+}
 
 # reference registers
 set core_clock [at_mean_arrival clk]
@@ -73,6 +79,21 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
+# scan enable and test mode (north)
+# In capture the tester drops scan_en before the capture pulse and raises it after, on the same cycle grid as scan_in, so
+# it has the scan budget against clk.
+if {$scan_enable eq "timed"} {
+  set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+}
+
+# test_mode is set before the first shift and held through the whole test, so it never changes near a clock edge. Where it
+# is timed we bound it to what the scan budget leaves inside the block and leave out its hold check, as for rst_n.
+if {$test_enable eq "timed"} {
+  set_max_delay -ignore_clock_latency [expr {$clk_period - $scan_budget}] -from [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
+}
+
 # resets
 # rst_n is asserted asynchronously and released through the core reset synchronizer. We bound it to one core period, which
 # also covers the reset gating of the port readies and valids, and leave out its hold check because it is never sampled
@@ -111,4 +132,11 @@ if {$crossings_bounded} {
   set_max_delay -ignore_clock_latency 1111 -from [get_clocks tck] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+  # In the scan modes the tester drives all three clocks from one source, so scan_en reaches the hclk and tck registers on
+  # the same grid as the clk ones. The bounds above would hold it to 1111 ps after its input delay, so those loads get the
+  # tester period, as the clk loads do. Their hold check stays dropped with the crossing's.
+  if {$scan_enable eq "timed"} {
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en] -to [get_clocks {hclk tck}]
+  }
 }

@@ -1153,6 +1153,75 @@ input. A rate bank, for example, has 75 inputs on a 42 um face and needs
 1.08 + 75 x 5 x 0.073 / 0.5 / 42 = 2.38 um, rounded up to 2.59 um on the site grid. The index macros
 come to the same 2.59 um, and the lane channel keeps about 25 um of its 30 um for logic.
 
+Spare cells
+-----------
+
+After tape-out a functional change can only reuse cells that are already on the die, so the base
+layers carry clusters of spare cells for a metal-only ECO. The clusters stand on a grid with a pitch
+of 20 um in both directions, starting 8 um and 2 um from the south-west corner of the core. A grid
+point that falls on a macro, its halo or a pin-face keep-out moves to the nearest place where the
+whole cluster fits, up to half a pitch plus a cluster width across and two rows up or down. The
+nine points on the flow table's 20 um wide column have no such place and are dropped, since the
+clusters on both sides of the column reach its edges. That leaves 90 clusters. The channels between
+the macro columns are 13 to 30 um wide, and at this pitch each channel gets its own column of
+clusters, so every standard cell lies within about 15 um of a cluster. A closer pitch would add area
+without bringing the cells of the widest channel much nearer.
+
+Each cluster holds two rows of cells, about 3.3 um long:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - inversions, and a scan multiplexer with the NOR2 and AOI21
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - the usual gates of a small logic change, which compose any other function
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - and-or and or-and terms in one stage, such as a multiplexer or an extra enable
+   * - ``XOR2x1``
+     - 1
+     - a parity or compare bit, which takes four NAND2 otherwise
+   * - ``BUFx4``
+     - 1
+     - re-drives a net that an ECO lengthens, or splits a load
+   * - ``DFFHQNx1``
+     - 1
+     - a new register bit, the plain flop of the netlist
+   * - ``DFFASRHQNx1``
+     - 1
+     - a new register bit that must reset, the kit's flop with an asynchronous reset
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - tie off the other spares, and give an ECO a constant
+
+All cells are LVT, like the flops and most of the logic. A cluster is 1.74 um2, and the 90 clusters
+come to 156 um2, about 1.9% of the standard-cell area.
+
+Every input of a spare gate or flop is tied to its cluster's TIELO, a flop's clock too, and outputs
+stay open. The reset flop's SETN goes to the cluster's TIEHI and its RESETN to the TIELO, so it holds
+a known state. The clusters are created with status FIRM before global placement, so the logic is
+placed around them. Gates, tie cells and tie nets are marked dont_touch, so that no repair or ECO
+stage resizes, buffers or removes them. The flops are only fixed, because the tree builder stops on
+a dont_touch flop. They are created after the scan swap and have no scan role, so the chains are
+stitched as before.
+
+An ECO that uses a spare ``DFFHQNx1`` for state that scan must reach builds the scan multiplexer from
+the same cluster: an INVx2 on the functional input, a NOR2 of ``scan_en`` and that inversion, an
+AOI21 of ``scan_en`` and the scan input with the NOR2 output, and the second INVx2 into D. The flop
+takes the place of one hop in the nearest chain of its clock domain, its clock comes from the nearest
+leaf net of that domain, and the chain definition file and the shift simulation are updated with it.
+A chain that grows by one flop stays within the 1% length tolerance. A spare ``DFFASRHQNx1``, or a
+spare flop that the ECO can't route or time onto a chain, stays off the chains like the reset
+synchronizers, and the ECO lists it by name in the Scan section with the faults that it leaves
+untested.
+
 Pins
 ----
 

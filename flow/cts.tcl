@@ -133,6 +133,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
+set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports scan_en]
 estimate_parasitics -placement
 set report_stage 7_cts_tree
 source flow/route_report.tcl

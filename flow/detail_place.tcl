@@ -6,12 +6,14 @@ source flow/load.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # A buffer at every switching port, after stitching, so that the scan ports get theirs
-# on the stitched nets. Clocks and the pins under case analysis get none. Every timing
+# on the stitched nets. Clocks get none. buffer_ports skips inputs under case analysis,
+# and test_mode switches in capture, where it is timed, so its case is lifted first. Every timing
 # repair from here on runs with -skip_buffer_removal, so that none of them is taken out.
 # (Marked dont_touch instead, they stopped repair_design: RSZ-3006 when it wanted to
 # buffer the net ahead of an output port's buffer.)
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 puts "port buffers: [expr {[llength [$block getInsts]] - $before}]"
 

@@ -28,6 +28,10 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 if {[info exists stage_constraints]} {
   read_sdc $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]
+
+  # Capture times scan_en with a minimum input delay of 0 against the core clock. Set here
+  # too, so that hold repair covers its tree to the SE pins and the clock gates' test enables.
+  set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports scan_en]
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

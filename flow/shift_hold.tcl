@@ -1,14 +1,14 @@
 # Hold repair in scan shift mode, at SS and FF, on the clock trees
 #
-# In shift mode the tester drives clk, hclk and tck from one source, so the paths
-# between the domains have hold checks that the functional constraints drop (there the
-# clocks are asynchronous and the crossings bounded). Sign-off keeps the hold checks of
-# the scan flops' D pins in shift mode, so the bridge and status paths from hclk and tck
-# into the core need delay against the core tree's later arrival. This stage repairs them
-# with the shift constraints and scan_en left free: held at 1, OpenSTA here drops the D
-# pins' checks by their conditions, and the first version of this stage repaired the
-# scan paths only, while sign-off still found 43 D pins up to 248 ps short. The functional
-# repair before and after it sees those paths bounded by set_max_delay, with ample room.
+# In shift mode the tester drives clk, hclk and tck from one source, so the paths between the domains have hold checks
+# that the functional constraints drop (there the clocks are asynchronous and the crossings bounded). In shift those are
+# the scan hops between domains: the shift constraints disable the D checks of the scan flops, which load SI alone with
+# scan_en at 1. Release 1.0 had no such disable, and this stage put 745 buffers ahead of 44 bridge and status D pins.
+#
+# The stage runs with scan_en left free. Held at 1, the kit's ICG Liberty loses its unconditioned CLK to GCLK rise arc
+# here (OpenSTA disables it once the conditional arc, ENA + !ENA SE, is known true), so every flop behind a clock gate
+# loses its clock and its checks. Sign-off reads the ICG without those conditions. The functional repair before and after
+# this stage sees the crossings bounded by set_max_delay, with ample room.
 set stage_input 7_cts
 set ::clock_tree_built 1
 source flow/load_corners.tcl
@@ -30,9 +30,9 @@ foreach corner {ss ff} {
 }
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 
-# repair_timing stopped at -215 ps on one such path, a flop's output through one
-# inverter into a bridge register's D pin. What it leaves, a buffer at a time ahead of
-# each endpoint that still misses, until every one has its margin.
+# repair_timing can stop short of the margin (in release 1.0 it stopped at -215 ps on a
+# bridge register's D pin). What it leaves, a buffer at a time ahead of each endpoint that
+# still misses, until every one has its margin.
 set added 0
 for {set pass 1} {$pass <= $::env(SHIFT_HOLD_PASSES)} {incr pass} {
   set ends {}

@@ -46,17 +46,42 @@ proc chain_ends {inst} {
   if {[llength [$net getBTerms]]} { lappend ends port }
   return $ends
 }
+# Pins on paths between clocks. The functional repair sees these paths bounded and without hold checks, so a hold buffer
+# on one comes from the shift-mode stage.
+set crossing_pins [dict create]
+foreach from {clk hclk tck} {
+  foreach to {clk hclk tck} {
+    if {$from eq $to} continue
+    foreach path [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+                    -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+      foreach pin [[$path path] pins] {
+        dict set crossing_pins [get_full_name $pin] 1
+      }
+    }
+  }
+}
+
 set census [dict create]
+set crossing_census [dict create]
 set buffers {}
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} continue
   lappend buffers [$inst getName]
   set ends [lsort -unique [chain_ends $inst]]
   set class [expr {[llength $ends] == 1 ? [lindex $ends 0] : "mixed"}]
-  dict incr census $class
+  if {[dict exists $crossing_pins [$inst getName]/A]} {
+    dict incr crossing_census $class
+  } else {
+    dict incr census $class
+  }
 }
 puts $out "hold buffers in $stage_input: [llength $buffers]"
+puts $out "within a clock"
 dict for {class count} $census {
+  puts $out [format "  %-12s %6d" $class $count]
+}
+puts $out "between clocks (shift-mode stage): scan_in and lockup are scan hops, the rest functional crossings"
+dict for {class count} $crossing_census {
   puts $out [format "  %-12s %6d" $class $count]
 }
 

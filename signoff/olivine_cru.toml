@@ -82,6 +82,12 @@ name = "scan_out*"
 modes = ["func", "bist"]
 output_pct = [0, 40]
 
+# scan enable in capture, where the tester moves it between the shift and capture pulses
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_pct = [0, 40]
+
 # SRAM models in which a write replaces the word
 [[macro]]
 name = "fakeram_256x128"
@@ -153,6 +159,12 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, so the tester holds the reset pins steady around every capture"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["capture"]
+reason = "the tester sets test_mode before the first shift and holds it through the whole test, so it never changes while a clock pulses; capture times it with a bound and no hold check"
 
 [[crossing]]
 scheme = "other"
