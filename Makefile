@@ -19,7 +19,7 @@ help:
 	@echo "make gds       on through the clock trees, shift-mode hold, routing, the ECO stage and fill to the GDS"
 	@echo "make signoff   full rebuild to GDS, the sign-off run, the project's own scripts and the hand-off views"
 	@echo "make release   the same with the sign-off run's release bars"
-	@echo "make views     hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist, mode SDCs"
+	@echo "make views     hand-off views: GDS, abstract LEF, late and early Liberty and SPEF per corner, netlist, stand-alone mode SDCs"
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -54,6 +54,7 @@ signoff release: $(FLOW_BUILD)/final.gds power-sources
 	python3 scripts/check_targets.py --odb $(FLOW_BUILD)/final.odb
 	$(MAKE) spare-report
 	$(MAKE) views
+	$(MAKE) views-readback views-sdc-readback
 
 # Spare cells of the final database, by type, area share and reach, with their map
 spare-report: $(FLOW_BUILD)/final.odb

@@ -224,3 +224,73 @@ runs/.
        8.17 mV), and the straps reach the edge. The calendar could draw twice its estimate before
        the corner reached the 2.4% limit.
      - ir check of every sign-off run, IR map record
+
+Review of release 1.0
+=====================
+
+A reading of release 1.0's constraints, views, records and testbench found the cases below. Each
+fix is in release 1.1, with the spare cells of the specification's section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The hand-off constraints source the sign-off command's ``sdc.tcl`` by its absolute path on
+       this machine, for ``at_mean_arrival``. A chip team's timing tool can't read them.
+     - hand-off
+     - ``make views`` writes stand-alone constraints for each mode from the final database, with
+       every port delay as numbers against its clock and the mean register arrival stated.
+     - ``make views-sdc-readback`` in plain OpenSTA, views record
+   * - V2
+     - The Liberty views leave the block's 5% OCV out of their check arcs (up to 37 ps of setup and
+       31 ps of hold at the inputs at SS) and hold only the late clock-to-output, so a hold check at
+       a receiver of the block's outputs is optimistic by up to 171 ps.
+     - hand-off
+     - A committed generator corrects the models from the block's own derated timing, with early and
+       late clock-to-output arcs.
+     - ``make views-readback`` at SS and FF, views record
+   * - V3
+     - The integration notes gave ``clk`` at 411.0 and 235.5 ps and ``hclk`` at 146.5 and 83.0 ps,
+       the figures of run ``route_lanes2c``, under a table of run ``release_1_0``.
+     - documents
+     - The clock and pin tables are generated from the reports of the run that they name.
+     - ``scripts/integration_tables.py``
+   * - V4
+     - Mutants 20, 23 and 106 add SRAM accesses or clock pulses (a rate bank enabled in every idle
+       cycle, lane 1's capture gate always open, a capture pulse after every flow-table write). The
+       testbench checked ports and data only.
+     - check gap
+     - The SRAM models report their pins, and the testbench checks every rate-bank access against the
+       pacer and cut pairing and every flow-table and calendar access against the window phases.
+       Mutant 23 is caught. Mutants 20 and 106 only add pulses behind a clock gate, which the
+       testbench can't see without reaching inside the design.
+     - mutant check, runs/mutant_survivors.rst
+   * - V5
+     - Every mode held ``scan_en`` and ``test_mode`` by case analysis, so the ``scan_en`` tree to
+       7,343 SE pins and the ``test_mode`` paths to the reset bypasses and MBIST were timed nowhere.
+     - sign-off gap
+     - Capture times ``scan_en`` with the 40% scan budget and ``test_mode`` with a 6 ns bound. The
+       flow repairs hold from ``scan_en`` and buffers ``test_mode`` at its port.
+     - capture mode of the sign-off run, runs/scan_enable_timing.rst
+   * - V6
+     - The shift hold stage put 745 buffers on functional crossings into scan-flop D pins, such as 17
+       on ``u_ahb.bridge_wdata[9]`` to ``u_config.cfg_factor_wdata[9]``. The SDFH Liberty keeps an
+       unconditioned D check, which OpenSTA times with SE at 1, when the flop loads SI alone.
+     - area and power
+     - The shift constraints disable the D checks of every SDFH cell after proving each SE pin at 1,
+       and the shift stage adds no buffer.
+     - shift mode of the sign-off run, runs/shift_hold_crossings.rst
+   * - V7
+     - Clock slew at TT was 57.5 ps against 60 and the ``clk`` port registers lay 52.8 ps from the
+       mean against a 55.6 ps window. Leaf clusters spanned the macro columns, and the pacer's write
+       gate drove a leaf net 43 um across the flow table. The tree reached the pacer strip late.
+     - margin
+     - Leaf clusters are limited to 30 um, narrower than the channels, and the tree is built
+       obstruction-aware.
+     - clocks check of run ``release_1_1``

@@ -336,11 +336,19 @@ What the top balances
 
 The stream and AHB budgets count from the mean arrival of the clock at the block's registers, not
 from the clock pin. A register at the far end of a stream should therefore see ``clk`` when the
-block's registers do, which is 411.0 ps after the block's ``clk`` pin at SS and 235.5 ps at FF. The
-top balances its tree with the block's ``clk`` pin as a sink of that insertion delay, and any
-difference between the two arrivals comes out of the outside budget. The same holds for ``hclk`` at
-the AHB port, with 146.5 ps at SS and 83.0 ps at FF. At the TAP ports the outside budget is 8 ns of
-the 20 ns period, and the top only has to count the 167.7 ps of ``tck`` inside the block.
+block's registers do, at the mean arrival in the table below after the block's ``clk`` pin. The top
+balances its tree with the block's ``clk`` pin as a sink of that insertion delay, and any difference
+between the two arrivals comes out of the outside budget. The same holds for ``hclk`` at the AHB
+port. At the TAP ports the outside budget is 8 ns of the 20 ns period, and the top only has to count
+the arrival of ``tck`` inside the block.
+
+The hand-off constraints set each port delay against the register whose arrival is nearest the mean
+at both corners (section Hand-off views), and the table names it with its own arrival. The table is
+written by ``scripts/integration_tables.py`` from the run's reports and views.
+
+.. include:: integration_tables.rst
+   :start-after: .. mean-arrival-start
+   :end-before: .. mean-arrival-end
 
 The top may leave the three clocks free against each other in function and in BIST. Every crossing
 inside the block passes a two-flop synchronizer, or is held stable by a handshake whose control
@@ -532,7 +540,7 @@ Modes
      - ``clk``, ``hclk`` and ``tck`` pulsed together from one 100 MHz source
    * - capture
      - 1
-     - 0
+     - 0 at each capture pulse
      - 100 MHz, one of ``clk``, ``hclk`` and ``tck`` in each capture cycle, never two together
    * - BIST
      - 0
@@ -540,7 +548,11 @@ Modes
      - as in function, with MBIST at the full core clock
 
 ``test_mode`` bypasses the reset synchronizers and blocks an MBIST start. ``scan_en`` drives the
-test-enable pin of every clock gate, so every flop is clocked in shift.
+test-enable pin of every clock gate, so every flop is clocked in shift. The other modes hold both
+pins constant. The capture constraints time them instead: ``scan_en`` has 40% of the 10 ns period
+against ``clk``, like the scan data, since the tester lowers it before the capture pulse and raises
+it after, and ``test_mode`` is bounded to 6 ns without a hold check, because it is set before the
+first shift and held through the whole test.
 
 Scan chains
 -----------
@@ -751,13 +763,31 @@ fail with mask bit 5 and first_fail 5. The SRAM models are those of ``tb/models/
 replaces the word. The kit's own models OR each write into the word and can't serve for simulation.
 
 
+Spare cells
+===========
+
+The block carries 90 clusters of spare cells for a metal-only ECO, on a 20 um grid over the
+standard-cell area (*Olivine-CRU specification*, section Spare cells). Each cluster holds two INVx2,
+two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1, a BUFx4, a DFFHQNx1, a DFFASRHQNx1 and
+a TIEHIx1 and TIELOx1, all LVT. Spare instances are named ``spare_cCC_rRR_CELL_N`` after the grid
+column and row of their cluster, and the cluster's tie nets ``spare_cCC_rRR_tie_low`` and
+``spare_cCC_rRR_tie_high``. Every spare input sits on one of these nets and every spare output is
+open, so an ECO disconnects the inputs that it uses from the tie net and wires them in metal. The
+spares are in the hand-off netlist, the GDS and the LEF's obstructions, and they are fixed (FIRM)
+in the database.
+
+``make spare-report`` lists them from the final database, with their share of the standard-cell area
+and the largest distance from any standard cell to the nearest spare of each type, and draws their
+map (``build/flow/reports/spares_final.txt`` and ``spares_map.png``). The figures of the release run
+are in runs/release_1_1.rst.
+
 Hand-off views
 ==============
 
 ``make views`` writes the views into ``build/flow/views/`` from the final database of the run that is
-handed over, run ``release_1_0``. The Liberty and SPEF views are written by
-``flow/views.tcl`` in one OpenROAD session for each corner, because with both corners loaded the
-fast model takes the slow clock-to-output delays.
+handed over. Each corner's SPEF and Liberty pair are written by ``flow/views.tcl`` in an OpenROAD
+session of its own, because with both corners loaded the fast model takes the slow clock-to-output
+delays.
 
 .. list-table::
    :header-rows: 1
@@ -772,37 +802,91 @@ fast model takes the slow clock-to-output delays.
      - Abstract LEF, written by ``write_abstract_lef -bloat_occupied_layers`` in the SS session, with
        every occupied layer obstructed
    * - ``olivine_cru_ss.lib``, ``olivine_cru_ff.lib``
-     - Timing models (library names ``olivine_cru_ss`` and ``olivine_cru_ff``, cell ``olivine_cru``),
-       written by ``write_timing_model`` on the final database with its extracted parasitics, at
-       SS and FF, from the functional constraints without ``set_driving_cell``, which the model
-       would otherwise count into every arc
+     - Timing models for late analysis (library names ``olivine_cru_ss`` and ``olivine_cru_ff``, cell
+       ``olivine_cru``), section Timing models below
+   * - ``olivine_cru_ss_early.lib``, ``olivine_cru_ff_early.lib``
+     - The same models for early analysis (libraries ``olivine_cru_ss_early`` and
+       ``olivine_cru_ff_early``), with the clock-to-output delays of the block's shortest paths
    * - ``olivine_cru_ss.spef``, ``olivine_cru_ff.spef``
      - Parasitics extracted from the final database with the kit's RC rules. The kit has one set
        of rules, which serves both corners.
    * - ``olivine_cru.v``
      - The final netlist, with scan and MBIST, written without taps and fill
    * - ``sdc/``
-     - The constraints as signed off: ``common.sdc`` and the mode files ``func.sdc``, ``shift.sdc``,
-       ``capture.sdc`` and ``bist.sdc``, each of which sources it
-   * - ``model_sdc/``
-     - ``func.sdc`` and a ``common.sdc`` without ``set_driving_cell``, from which the Liberty views
-       were written
+     - One stand-alone file for each mode, ``func.sdc``, ``shift.sdc``, ``capture.sdc`` and
+       ``bist.sdc``, section Constraints below
    * - ``olivine_cru_scan_chains.json``
      - The chain definitions (section Chain definitions), a copy of the flow's ``scan_chains.json``
 
 ``make handoff-shift-sim`` and ``make handoff-mbist-sim`` run the shift and MBIST simulations on
 ``olivine_cru.v`` and ``olivine_cru_scan_chains.json`` in the views folder, as an integrator would
-run them. ``make views-readback`` loads the abstract LEF and each Liberty view under a small wrapper
-and compares every port's arcs and checks with the block's own timing on the final database
-(runs/views_readback.rst).
+run them. runs/views_readback.rst records how the views of release 1.0's database were read back.
 
-The mode constraints source ``/opt/signoff/sdc.tcl``, the sign-off command's helper, for
-``at_mean_arrival``, which places the port delays at the mean clock arrival at the block's
-registers. A flow without that helper has to give those delays against the clock with the block's
-mean arrival (section Clocks) added. The constraints also derate the SRAM cells by name, so the
-kit's SRAM Liberty files must be loaded with them. The Liberty views model the ``func`` mode, which
-``bist`` times alike. ``shift`` and ``capture`` need the netlist with its SPEF and their own
-constraints.
+Timing models
+-------------
+
+``write_timing_model`` writes the block's port timing on the final database from the ``func``
+constraints without ``set_driving_cell``, which it would otherwise count into every arc. It sets the
+constraints' derates aside, so its setup and hold arcs are those of the block without OCV, and it
+writes only the late clock-to-output delay. A top that derates the model by 5% would therefore ask
+too little setup and hold time at the block's inputs, since check arcs are not derated, and would
+take 0.95 times the late delay as the earliest output, which is far later than the block's shortest
+path to some ports.
+
+``flow/views_liberty.py`` corrects the written model at each corner from two sets of figures of that
+corner, the block's own on its database with its derates and the written model's under a wrapper,
+each for every port, check, clock edge and transition. A setup or hold arc is raised by what the
+block needs more. The late clock-to-output tables are raised where the model is short, and the early
+file gets tables that give the block's shortest path once the top's derate of 0.95 is applied. The
+figures are taken with ideal inputs and with the inputs driven by ``BUFx2_ASAP7_75t_R`` as in
+sign-off, and the worse of the two counts. The check arcs are single values, as
+``write_timing_model`` writes them, so they hold for an input edge as fast as that driver's or
+faster. On release 1.0's database the slower edge of that driver already costs 22 ps more setup at
+``tms`` than an ideal input, so a weaker driver at the top must be timed with the netlist and its
+SPEF.
+
+The two files of a corner are read as its late and its early library, in OpenSTA with
+``read_liberty -max olivine_cru_ss.lib`` and ``read_liberty -min olivine_cru_ss_early.lib``. They
+differ only in the clock-to-output tables. A tool that reads only the late file gets the late delay
+for hold too, which is optimistic at a receiver of the block's outputs. The check arcs hold the
+block's OCV already, so the top derates the model's delays as it derates its own cells (5%, with
+``-cell_delay``) and leaves its checks alone. The models stand for the ``func`` mode, which ``bist``
+times alike, with propagated clocks. While the top's clocks are still ideal, OpenSTA takes the
+model's clock-tree arcs off its clock-to-output delays. ``shift`` and ``capture`` need the netlist with
+its SPEF and their own constraints.
+
+``make views-readback`` reads the pair under a wrapper at each corner and compares each of the 2,640
+figures with the block's. It fails where the model is optimistic by more than 0.1 ps, the rounding
+of the figures.
+
+Constraints
+-----------
+
+Each file in ``sdc/`` holds one mode's constraints as sign-off read them, evaluated by
+``flow/views_sdc.tcl`` on the final database with every value written out, and with the comments and
+reasons of the constraint files beside what they explain. The files source nothing and name no path.
+The port budgets count from the mean arrival of the clock at the block's registers (section What the
+top balances), so each port delay is set with ``-reference_pin`` against the register nearest that
+mean at both corners. A comment ahead of the port delays gives the mean and that register's arrival
+per clock and corner.
+
+The files derate the SRAM cells by name and drive the inputs with the kit's ``BUFx2_ASAP7_75t_R``,
+so the kit's Liberty files, those of the SRAMs included, must be loaded with them. They name leaf
+pins of the flat netlist ``olivine_cru.v``. In ``shift``, ``scan_en`` holds the test enable of every
+clock gate at 1. With the kit's Liberty OpenSTA then passes no clock edge through the gates, whose
+CLK to GCLK arcs carry the condition ``(ENA) + (!ENA * SE)``, and leaves 6,739 registers untimed.
+Sign-off times them, and so does OpenSTA with copies of the kit's sequential libraries without that
+condition, which ``flow/views_gates.py`` writes.
+
+``make views-sdc-readback`` reads each file in plain OpenSTA (``sta``) at SS and FF with the
+netlist and SPEF of the views, once with the kit's Liberty and once with those copies. It fails on a
+file that sources anything or names a path, on a warning, on a constraint that OpenSTA holds
+differently from the session that read the signed-off file, and on a worst slack that differs from
+the sign-off run's (``SIGNOFF_OUT``) by more than 1 ps beyond the distance between the two runs'
+reference registers. Sign-off picks the register nearest the mean at each corner alone, and on
+release 1.0's database the early or late arrivals of its register and the hand-off file's lie up to
+3.4 ps apart at SS and 1.5 ps at FF. A port path moves by that much, and the worst slacks of that
+database differ from sign-off's by up to 1.49 ps, at FF.
 
 
 Known limits
@@ -814,13 +898,11 @@ SRAM timing
   Liberty views.
 
 Timing models
-  The Liberty views were read back under a wrapper and compared port by port with the block's own
-  timing on the same database (runs/views_readback.rst). Without derates the two agree exactly. With
-  the block's 5% OCV, which ``write_timing_model`` leaves out of its check arcs, the block needs up to
-  37 ps more setup and 31 ps more hold at its inputs than the model states at SS (run ``release_1_0``),
-  so the top must add that margin. The model keeps only the late clock-to-output delay, so a hold
-  check at a receiver of the block's outputs is optimistic by up to 171 ps at SS and must use the
-  netlist with its SPEF.
+  Each corner has a late and an early Liberty view, corrected from the block's own derated timing
+  so that no check or clock-to-output arc is optimistic (runs/views_readback.rst). They hold for
+  input edges up to the sign-off driver's (BUFx2). A slower edge costs up to 22 ps more setup at
+  ``tms``, so a top that drives the block's inputs more weakly must time it with the netlist and
+  its SPEF.
 
 SRAM power
   The SRAM power is the estimate of 2.0 or 3.0 mW a macro at one access a cycle. The storm workload's

@@ -136,33 +136,4 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp
 	  > $(FLOW_BUILD)/gds.log
 	klayout -zz -rd def_file=$(FLOW_BUILD)/final.def -rd png_file=$(FLOW_BUILD)/reports/final.png -r flow/route_image.py
 
-# Hand-off views: GDS, abstract LEF, Liberty and SPEF for each corner, the netlist, the
-# scan chain definitions and the mode constraints. The folder is written afresh, so the
-# list below checks this run's views and nothing left from an earlier one.
-VIEW_DIR := $(FLOW_BUILD)/views
-VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_scan_chains.json \
-  $(foreach corner,ss ff,$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-  $(foreach mode,func shift capture bist common,sdc/$(mode).sdc)
-export VIEW_DIR
-
-$(FLOW_BUILD)/views.stamp: $(FLOW_BUILD)/final.gds FORCE
-	$(call write_stamp,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.json $< $(wildcard constraints/*.sdc) flow/views.tcl $(RCX_RULES),$(SS_LIBS) $(FF_LIBS))
-
-$(VIEW_DIR)/$(TOP).lef: $(FLOW_BUILD)/views.stamp
-	rm -rf $(VIEW_DIR)
-	mkdir -p $(VIEW_DIR)/sdc $(VIEW_DIR)/model_sdc
-	cp constraints/*.sdc $(VIEW_DIR)/sdc/
-	cp constraints/func.sdc $(VIEW_DIR)/model_sdc/
-	sed '/^set_driving_cell/d' constraints/common.sdc > $(VIEW_DIR)/model_sdc/common.sdc
-	cp $(FLOW_BUILD)/final.gds $(VIEW_DIR)/$(TOP).gds
-	cp $(FLOW_BUILD)/final.v $(VIEW_DIR)/$(TOP).v
-	cp $(FLOW_BUILD)/scan_chains.json $(VIEW_DIR)/$(TOP)_scan_chains.json
-	for corner in ss ff; do \
-	  VIEW_CORNER=$$corner $(call TIME_STAGE,views_$$corner) $(OPENROAD) -exit -log $(FLOW_BUILD)/views_$$corner.log flow/views.tcl \
-	    || { rm -f $@; exit 1; }; \
-	done
-	for view in $(VIEW_FILES); do \
-	  [ -s $(VIEW_DIR)/$$view ] || { echo "views: $(VIEW_DIR)/$$view missing or empty"; rm -f $@; exit 1; }; \
-	done
-
-views: $(VIEW_DIR)/$(TOP).lef
+# The hand-off views are written by flow/handoff.mk
