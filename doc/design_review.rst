@@ -284,7 +284,8 @@ fix is in release 1.1, with the spare cells of the specification's section Spare
        unconditioned D check, which OpenSTA times with SE at 1, when the flop loads SI alone.
      - area and power
      - The shift constraints disable the D checks of every SDFH cell after proving each SE pin at 1,
-       and the shift stage adds no buffer.
+       and the shift stage adds no buffer. Hold buffers fall from 3,094 to 2,719 with the spare
+       cells in.
      - shift mode of the sign-off run, runs/shift_hold_crossings.rst
    * - V7
      - Clock slew at TT was 57.5 ps against 60 and the ``clk`` port registers lay 52.8 ps from the
@@ -292,5 +293,6 @@ fix is in release 1.1, with the spare cells of the specification's section Spare
        gate drove a leaf net 43 um across the flow table. The tree reached the pacer strip late.
      - margin
      - Leaf clusters are limited to 30 um, narrower than the channels, and the tree is built
-       obstruction-aware.
+       obstruction-aware. The slew at TT is 50.3 ps and the port registers lie within 29.0 ps of the
+       mean.
      - clocks check of run ``release_1_1``

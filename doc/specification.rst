@@ -1202,7 +1202,7 @@ Each cluster holds two rows of cells, about 3.3 um long:
      - tie off the other spares, and give an ECO a constant
 
 All cells are LVT, like the flops and most of the logic. A cluster is 1.74 um2, and the 90 clusters
-come to 156 um2, about 1.9% of the standard-cell area.
+come to 156 um2, 1.84% of the standard-cell area in run ``release_1_1``.
 
 Every input of a spare gate or flop is tied to its cluster's TIELO, a flop's clock too, and outputs
 stay open. The reset flop's SETN goes to the cluster's TIEHI and its RESETN to the TIELO, so it holds
@@ -1278,8 +1278,8 @@ AHB port, 116 pins in about 44 um of a 171 um edge, one pin every 0.38 um or eig
 pins do not constrain the outline.
 
 Every port that switches has a buffer of its own beside its pin, placed after the chains are stitched
-and kept from the later repair steps. The clocks, whose trees start at the pin, and ``scan_en`` and
-``test_mode``, which every mode holds constant, have none.
+and kept from the later repair steps. The clocks, whose trees start at the pin, have none.
+``scan_en`` and ``test_mode`` get one too, because the capture constraints time them.
 
 Clock trees
 -----------
@@ -1299,6 +1299,13 @@ keeps its own load. Hung on the leaf itself, bank 0's pin lay 22.8 um from the l
 net's far end reached 68.9 ps of slew at TT in run ``route_lanes2b``. A flop that the tree builder leaves on a branch net, which
 also drives buffers further down, gets a clock buffer of its own beside it: the first routed run had
 one such flop at the end of a 137 um branch, at 172 ps of clock slew against the 60 ps allowed.
+
+No tree buffer can stand on a macro column, so a leaf cluster that spans a column is
+driven across it from one side. In run ``route_lanes2d`` such a leaf net of the pacer's write gate
+ran 43 um over the flow table and reached 57.5 ps of slew at TT, and the pacer strip's registers were
+clocked up to 52.8 ps after the mean. Leaf clusters are therefore limited to 30 um, narrower than the
+channels, and the tree is built obstruction-aware. In run ``release_1_1`` the worst clock slew at TT
+was 50.3 ps and the ``clk`` port registers lay within 29.0 ps of the mean.
 
 Power grid and IR drop
 ----------------------
@@ -1442,12 +1449,17 @@ Timing repair
 The flow repairs setup at SS and hold at SS and FF after the clock trees, at global route and on the
 extracted routed database. The functional constraints drive it with ``scan_en`` left free, so that the
 chains' hops get hold repair too. In ``func`` the three clocks are asynchronous and their crossings
-bounded without hold checks; in ``shift`` they are related, so the crossings from ``hclk`` and ``tck``
-into the core have hold checks against the core tree's later arrival (the first routed run missed 45
-of them by up to 252 ps). A stage of its own after the clock trees repairs hold with the shift
-constraints alone, with a 30 ps margin, since those paths have hundreds of picoseconds of room under
-their functional bound. ``capture`` clocks one domain at a time and adds no path, and ``bist`` times
-as ``func`` does with test mode off.
+bounded without hold checks; in ``shift`` they are related, so the scan hops between domains have
+hold checks against the core tree's later arrival. A stage of its own after the clock trees repairs
+hold between clocks with the shift constraints alone, with a 30 ps margin. With ``scan_en`` at 1 an
+SDFH flop loads SI alone, but its Liberty keeps a D check without a condition, which OpenSTA times.
+The shift constraints therefore disable the D checks of every SDFH cell, after checking that each SE
+pin is held at 1. Without that, the stage put 745 buffers on functional crossings into D pins in
+release 1.0, and with it the stage adds none. ``capture`` clocks one domain at a time. It times
+``scan_en`` against ``clk`` with the 40% scan budget, since the tester moves it between the shift and
+capture pulses, and bounds ``test_mode`` to 6 ns without a hold check, since it is held through the
+whole test. The flow's functional constraints give ``scan_en`` the same minimum input delay of 0, so
+hold repair covers its tree. ``bist`` times as ``func`` does with test mode off.
 
 The last misses are repaired by a scripted ECO stage on the routed database, on the flow's own
 extraction: slew and capacitance, then setup and hold, with only the new and resized cells legalized.

@@ -46,8 +46,11 @@ def session(variant, mode, corner):
     for text in table.read_text().splitlines():
         name, value = text.split("\t")
         found[name] = float(value)
+    # The reference registers are read from the copy of the Liberty only. With the kit's
+    # clock gates in shift, every reference register may sit behind a gate and get no clock.
     references = [name for name in found if name.startswith("reference_")]
-    if set(found) - set(references) != {"setup_ps", "hold_ps", "unclocked_registers"} or not references:
+    if set(found) - set(references) != {"setup_ps", "hold_ps", "unclocked_registers"} \
+            or (not references and variant != "kit"):
         problems.append(f"{variant} {mode} {corner}: can't read {table}")
         return None
     return found
