@@ -62,6 +62,7 @@ spare-report: $(FLOW_BUILD)/final.odb
 	  --map $(FLOW_BUILD)/reports/spares_map.json
 	klayout -zz -rd map_file=$(FLOW_BUILD)/reports/spares_map.json -rd png_file=$(FLOW_BUILD)/reports/spares_map.png \
 	  -r scripts/spare_map.py
+	SPARE_START=$(FLOW_BUILD)/4_spares.odb SPARE_FINAL=$< $(OPENROAD) -exit scripts/spare_frozen.tcl
 
 include flow/netsim.mk
 include flow/handoff.mk

@@ -3,9 +3,9 @@ Olivine-CRU integration
 =======================
 
 Olivine-CRU is handed over as one flat hard block, ``olivine_cru``, in ASAP7. It holds twelve SRAM
-macros and about 66,000 placed standard cells. Notifications and enqueue events enter on its west
+macros, about 66,000 placed standard cells and 90 clusters of spare cells. Notifications and enqueue events enter on its west
 edge, releases and rate updates leave on its east edge, and the AHB-Lite slave, the TAP and the scan
-ports sit on the north edge. Run ``release_1_0`` signed it off with ``SIGNOFF PASS`` in the modes
+ports sit on the north edge. Run ``release_1_1`` signed it off with ``SIGNOFF PASS`` in the modes
 ``func``, ``shift``, ``capture`` and ``bist`` at the SS and FF corners, and every measured figure in
 this document names the run that made it. What the block does at its ports is specified in
 *Olivine-CRU interface*, and how it works inside in *Olivine-CRU specification*.
@@ -33,7 +33,7 @@ script and the sign-off goal on die area fail on any other die.
    * - Height over width
      - 1.197 (core)
    * - Standard cells
-     - 66,044 placed, without taps and fill, 8,368 um2 (run ``release_1_0``)
+     - 66,922 placed, 1,260 of them spares, without taps and fill, 8,493 um2 (run ``release_1_1``)
    * - Macros
      - 12, 12,165 um2
 
@@ -111,7 +111,7 @@ east: the index, the west rate banks, the east rate banks with the flow table ba
 calendar in the south-east corner (*Olivine-CRU specification*, section Floorplan). Every macro has
 all its pins on one face, on M4. The table gives each macro's ID, which MBIST reports, its instance in
 the netlist (an escaped identifier there) and the lower-left corner of its outline as
-``flow/floorplan.py`` places it on the frozen outline, as in run ``release_1_0``.
+``flow/floorplan.py`` places it on the frozen outline, as in run ``release_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ wholly under the bump's pad gets a feed point each micron along its centre line 
 the pad's via array joins it. ``make power-sources`` writes the file again from the build and fails
 when it differs from the committed copy.
 
-.. list-table:: Feed points, run ``release_1_0``
+.. list-table:: Feed points, run ``release_1_1``
    :header-rows: 1
    :widths: 10 50 20 20
 
@@ -297,39 +297,15 @@ twelve macros, and each macro's clock pin hangs on a buffer of its own at the de
 leaf of the register tree. ``hclk`` serves only the AHB front end and ``tck`` only the TAP.
 
 The insertion delays below are the propagated arrivals at the sinks' clock pins, counted from the
-clock pin of the block, on the flow's own extraction after the ECO stage of run ``release_1_0``.
+clock pin of the block, on the flow's own extraction after the ECO stage of the run that the table
+names. ``scripts/integration_tables.py`` writes the table from that run's reports.
 The offset is the largest distance of a port register's arrival from its clock's mean, against the
 window of the sign-off clock check (5% of the period or 30 ps, whichever is more). Sign-off checked
 the same trees in that run (clocks, 44 of 44 items).
 
-.. list-table:: Clock trees, run ``release_1_0``
-   :header-rows: 1
-   :widths: 9 11 8 24 24 24
-
-   * - Clock
-     - Frequency
-     - Sinks
-     - SS mean, min to max (ps)
-     - FF mean, min to max (ps)
-     - Port offset SS / FF (window), ps
-   * - ``clk``
-     - 900 MHz
-     - 7,110
-     - 405.4, 342.0 to 463.7
-     - 232.5, 194.8 to 285.5
-     - 52.8 / 48.5 (55.6)
-   * - ``hclk``
-     - 450 MHz
-     - 93
-     - 146.2, 138.8 to 157.5
-     - 82.9, 81.2 to 84.5
-     - 7.5 / 1.7 (111.1)
-   * - ``tck``
-     - 50 MHz
-     - 63
-     - 167.7, 161.3 to 188.1
-     - 92.4, 90.5 to 99.0
-     - 19.3 / 6.1 (1000.0)
+.. include:: integration_tables.rst
+   :start-after: .. clock-trees-start
+   :end-before: .. clock-trees-end
 
 What the top balances
 ---------------------
@@ -474,8 +450,8 @@ capture.
 Power and IR drop
 =================
 
-Sign-off measured 65.5 mW for the notification-storm workload of the testbench (``+test=storm_workload``)
-on the final netlist at the SS corner, with extracted parasitics, in run ``release_1_0``. The
+Sign-off measured 65.4 mW for the notification-storm workload of the testbench (``+test=storm_workload``)
+on the final netlist at the SS corner, with extracted parasitics, in run ``release_1_1``. The
 activity comes from a simulation without cell delays, so glitch power is left out. The SRAMs count
 3.0 mW for each 256x128 and 2048x39 macro and 2.0 mW for each 256x64 and 256x32 macro at one access
 a cycle, 27 mW for all twelve. These macro figures are estimates, and so are the power and the IR
@@ -490,17 +466,17 @@ table are calculated as the measured millivolts times 1.25. The drops of the lev
 share left to the top is what remains of the 3% for the supply network above the block, down to the
 M9 straps.
 
-.. list-table:: Static IR drop, run ``release_1_0``
+.. list-table:: Static IR drop, run ``release_1_1``
    :header-rows: 1
    :widths: 8 32 20 20 20
 
    * - Rail
-     - Measured at 65.5 mW (worst point)
-     - At 81.9 mW, calculated
-     - Budget at 81.9 mW
+     - Measured at 65.4 mW (worst point)
+     - At 81.8 mW, calculated
+     - Budget at 81.8 mW
      - Left to the top
    * - VDD
-     - 8.17 mV, 1.30% (calendar SRAM supply pin at 170.9, 23.3 um)
+     - 8.16 mV, 1.30% (calendar SRAM supply pin at 170.9, 23.3 um)
      - 10.2 mV, 1.62%
      - 18.9 mV, 3%
      - 8.7 mV, 1.38%
@@ -565,11 +541,12 @@ phase and adds no shift cycle. Every chain begins and ends on a ``clk`` flop, si
 timed against ``clk``. The reset synchronizers, the TAP controller and instruction register and the
 clock-gate latches are not on the chains.
 
-In run ``release_1_0`` the chains hold 7,225 flops, 452 in chains 0 to 8 and 451 in chains 9 to 15
-(0.22% apart), with 15 lockup latches and a longest hop of 38.1 um. Only chain 1 changes clock. It
-runs through 271 ``clk`` flops, 40 ``tck`` flops, 47 ``clk`` flops, 92 ``hclk`` flops and 2 ``clk``
-flops, with a lockup latch at each of the four changes. The other 11 latches sit on long hops. Within
-a chain the order keeps the flops of each clock gate together, and 370 hops run between gates.
+In run ``release_1_1`` the chains hold 7,225 flops, 452 in chains 0 to 8 and 451 in chains 9 to 15
+(0.22% apart), with 16 lockup latches and a longest hop of 39.2 um. Only chain 1 changes clock. It
+runs through 183 ``clk`` flops, 40 ``tck`` flops, 16 ``clk`` flops, 92 ``hclk`` flops and 121 ``clk``
+flops, with a lockup latch at each of the four changes. The other 12 latches sit on long hops. Within
+a chain the order keeps the flops of each clock gate together, and 374 hops run between gates. The
+spare flops are on no chain.
 
 A bit applied at ``scan_in[i]`` before a rising edge appears at ``scan_out[i]`` after as many rising
 edges as the chain has flops, complemented when that number is odd. The shift simulation holds
@@ -632,7 +609,7 @@ netlist of the given database (by default the placed database ``build/flow/6_dpl
 the chain definitions from ``$(FLOW_BUILD)/scan_chains.json``, and in Icarus shifts 0011 repeated,
 then random bits, then zeros through all 16 chains at 10 ns with the three clocks on one tester
 clock. It checks every ``scan_out`` against its chain's length and parity and writes its verdict to
-``$(FLOW_BUILD)/shift_sim/shift_sim.txt``. On the final database of run ``release_1_0`` all 16
+``$(FLOW_BUILD)/shift_sim/shift_sim.txt``. On the final database of run ``release_1_1`` all 16
 chains passed in 1,380 cycles. It is a zero-delay simulation of the chain connections, and the
 shift timing is the sign-off's.
 
@@ -717,10 +694,10 @@ reads done 1, pass 0 and aborted 0, with a bit set in the fail mask for every ma
 and first_fail names the first of them. An aborted run reads done 1, pass 0 and aborted 1, keeps the
 fail mask collected until the abort, and is not a pass. A core reset clears the word to 0.
 
-The two runs on the final netlist of run ``release_1_0`` read as follows. In the second, the model
+The two runs on the final netlist of run ``release_1_1`` read as follows. In the second, the model
 of rate bank 3 (macro 5) reads bit 13 of word 77 as 1.
 
-.. list-table:: MBIST on the final netlist, run ``release_1_0``
+.. list-table:: MBIST on the final netlist, run ``release_1_1``
    :header-rows: 1
    :widths: 16 10 8 8 10 20 10 18
 
@@ -906,27 +883,27 @@ Timing models
 
 SRAM power
   The SRAM power is the estimate of 2.0 or 3.0 mW a macro at one access a cycle. The storm workload's
-  65.5 mW and the IR drop of run ``release_1_0`` rest on it, and the drop at 1.25 times that power
+  65.4 mW and the IR drop of run ``release_1_1`` rest on it, and the drop at 1.25 times that power
   was calculated, not measured.
 
 Equivalence
   The netlist was compared with the RTL only with ``scan_en`` and ``test_mode`` at 0, and the
   ``scan_out`` ports were not compared. The scan paths are covered by the shift simulation instead.
-  In run ``release_1_0``, 3 of 22,900 compare points (``booking_flow`` bits 0, 11 and 22 of lane 0)
+  In run ``release_1_1``, 3 of 22,896 compare points (``booking_flow`` bits 0, 11 and 22 of lane 0)
   rest on 20,000 random cycles rather than a proof.
 
 DRC and LVS
   ASAP7 has no sign-off decks. The drc check ran the flow's KLayout deck on 80 of the die's 396
-  windows of 10 um in run ``release_1_0``, and other windows can be drawn with the sign-off
-  command's seed. Its 62,222 markers lie in 15 rules that stock ASAP7 blocks break too, and those
+  windows of 10 um in run ``release_1_1``, and other windows can be drawn with the sign-off
+  command's seed. Its 63,785 markers lie in 16 rules that stock ASAP7 blocks break too, and those
   were not judged. LVS traced the GDS's metal and vias to the cells' pins and extracted no device.
   The SRAMs have no layout and were taken as black boxes by their LEF pins in both. The kit has no
   antenna rules.
 
 Size
-  The requirements estimate about 50,000 instances. Run ``release_1_0`` has 57,667 cells at
-  synthesis and 66,044 placed standard cells after the ECO stage, taps and fill left out, among them
-  1,157 clock buffers and 3,094 hold buffers. That is 32% above the estimate, and sign-off's size
+  The requirements estimate about 50,000 instances. Run ``release_1_1`` has 57,667 cells at
+  synthesis and 66,922 placed standard cells after the ECO stage, taps and fill left out, among them
+  1,120 clock buffers, 2,719 hold buffers and 1,260 spare cells. That is 34% above the estimate, and sign-off's size
   check, whose limit is twice the estimate, passed. The block is built with two lanes, the fewest
   the plan allows.
   *Olivine-CRU specification*, section Units, explains why, and corrects the planned size to about

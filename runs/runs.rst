@@ -109,8 +109,44 @@ the run did not reach the stage that measures them. Area is the standard-cell ar
      - 0
      - 8,368
      - `release_1_0.rst <release_1_0.rst>`_
+   * - ``route_spares1``
+     - 2
+     - sign-off (all but ``record``), spare cells, leaf clusters of 30 um
+     - 66,993
+     - +8.8 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0
+     - 8,499
+     - `release_1_1.rst <release_1_1.rst>`_
+   * - ``route_spares2``
+     - 2
+     - sign-off (PASS, recorded), timed ``scan_en`` and ``test_mode``, shift D checks disabled
+     - 66,922
+     - +9.3 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 8,493
+     - `release_1_1.rst <release_1_1.rst>`_
+   * - ``release_1_1``
+     - 2
+     - sign-off (PASS, release bars), fresh clone of 4a094e5
+     - 66,922
+     - +9.3 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 8,493
+     - `release_1_1.rst <release_1_1.rst>`_
 
-Records that belong to no single flow run: `mutant_survivors.rst <mutant_survivors.rst>`_ (the three
-surviving mutants), `own_scripts_faults.rst <own_scripts_faults.rst>`_ (the planted faults of the
-project's own scripts), `views_readback.rst <views_readback.rst>`_ (the hand-off views read back under
-a wrapper) and `ir_map.rst <ir_map.rst>`_ (the cause of the worst static drop).
+Records that belong to no single flow run: `mutant_survivors.rst <mutant_survivors.rst>`_ (the SRAM
+activity checks and the surviving mutants), `own_scripts_faults.rst <own_scripts_faults.rst>`_ (the
+planted faults of the project's own scripts), `views_readback.rst <views_readback.rst>`_ (the
+stand-alone SDCs and corrected Liberty views read back), `scan_enable_timing.rst
+<scan_enable_timing.rst>`_ (the ``scan_en`` and ``test_mode`` trees timed in capture),
+`shift_hold_crossings.rst <shift_hold_crossings.rst>`_ (the shift stage's buffers on functional
+crossings) and `ir_map.rst <ir_map.rst>`_ (the cause of the worst static drop).

@@ -333,6 +333,32 @@ shift setup alone, 602.74 ps against 585.07 ps at SS and 879.10 ps against 874.5
 scan flops' D checks are disabled. No other worst figure moved. The difference belongs to the new
 constraints, and the release run compares them with its own sign-off run.
 
+On release 1.1's layout
+=======================
+
+On the final database of run ``route_spares2``, which the release run repeats, ``make views``,
+``make views-readback`` and ``make views-sdc-readback`` ran against that run's own sign-off report.
+The first run of the SDC read-back failed on a fault of the compare script, not of the views. With
+the kit's Liberty in shift, every reference register of the new tree sits behind a clock gate and
+gets no clock, so the session wrote no reference arrival, and the script took the missing lines as
+an unread table::
+
+    kit shift ss: can't read build/flow/handoff/sdc_readback/kit/shift_ss.tsv
+    views_sdc_compare: 4 modes at SS and FF, 2 problems (tolerance 1.0 ps against sign-off)
+
+The reference arrivals are read only from the session with the Liberty copy, so the script now asks
+for them there alone. Run again on the same sessions it passed, every figure within 0.4 ps of
+sign-off::
+
+    func     ff     setup     265.26    265.26    265.50       -0.24        0.39  180, 180
+    shift    ff     hold        3.61      2.63      2.77       -0.14        0.39  6922, 180
+    capture  ff     setup     868.85    868.85    868.46        0.39        0.39  180, 180
+    views_sdc_compare: 4 modes at SS and FF, 0 problems (tolerance 1.0 ps against sign-off)
+
+The 180 registers without a clock in every session are the spare flops, whose clock pins are tied
+low. The Liberty read-back compared 2,640 figures at each corner with none optimistic by more than
+0.1 ps.
+
 Not checked
 ===========
 
