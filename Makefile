@@ -14,7 +14,7 @@ include flow/flow.mk
 .PHONY: help model-test bench early targets ci signoff release power-sources spare-report
 
 help:
-	@echo "make ci        checks that CI runs: lock, design, bench, mutants, coverage, flow to detailed placement, early sign-off, targets"
+	@echo "make ci        checks that CI runs: lock, design, bench, mutants, coverage, flow to detailed placement, early sign-off, targets, the release 1.2 bench"
 	@echo "make place     synthesis through detailed placement"
 	@echo "make gds       on through the clock trees, shift-mode hold, routing, the ECO stage and fill to the GDS"
 	@echo "make signoff   full rebuild to GDS, the sign-off run, the project's own scripts and the hand-off views"
@@ -36,7 +36,7 @@ early: $(FLOW_PLACE_ODB)
 targets: $(FLOW_PLACE_ODB)
 	python3 scripts/check_targets.py --odb $(FLOW_PLACE_ODB)
 
-ci: model-test bench early targets
+ci: model-test bench early targets eco-bench
 
 # Supply feed points at the bumps, generated from the final database. The committed copy
 # in signoff/ is what sign-off reads; it must equal the one written from this build.
@@ -45,8 +45,9 @@ POWER_TOML := signoff/olivine_cru.power.toml
 power-sources: $(FLOW_BUILD)/final.odb
 	POWER_ODB=$< POWER_TOML=$(FLOW_BUILD)/power.toml POWER_COMMITTED=$(POWER_TOML) $(OPENROAD) -exit scripts/power_sources.tcl
 
-# Full rebuild to GDS, the sign-off run and the project's own scripts on the final database.
-# A release runs the same with the release bars, under which nothing may be open.
+# Full rebuild to GDS, the sign-off run and the project's own scripts on the final database,
+# then the same for the release 1.2 ECO on that database (eco/eco.mk). A release runs both
+# with the release bars, under which nothing may be open.
 signoff release: $(FLOW_BUILD)/final.gds power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) $(if $(filter release,$@),--release)
 	$(MAKE) shift-sim SHIFT_SIM_ODB=$(FLOW_BUILD)/final.odb
@@ -55,6 +56,7 @@ signoff release: $(FLOW_BUILD)/final.gds power-sources
 	$(MAKE) spare-report
 	$(MAKE) views
 	$(MAKE) views-readback views-sdc-readback
+	$(MAKE) eco-$@
 
 # Spare cells of the final database, by type, area share and reach, with their map
 spare-report: $(FLOW_BUILD)/final.odb
@@ -66,3 +68,4 @@ spare-report: $(FLOW_BUILD)/final.odb
 
 include flow/netsim.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -286,8 +286,9 @@ Registers
 ---------
 
 All registers are 32 bits. Bits that the table does not list read as 0, and writes to them are
-ignored. RC marks a counter, which any write clears. Reset values are those after the fabric reset,
-except where the table says otherwise.
+ignored. RC marks a counter, which any write clears, and W1C a bit that a write of 1 clears. Reset
+values are those after the fabric reset, except where the table says otherwise. The map is the same in
+every release, except that release 1.2 adds EVENTS at 0x030 and changes the value of ID.
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +302,8 @@ except where the table says otherwise.
    * - 0x000
      - ID
      - RO
-     - [31:0] 0x0C2A_0100
-     - 0x0C2A_0100
+     - [31:0], fields below
+     - 0x0C2A_0100 in release 1.0 and 1.1, 0x0C2A_0101 in release 1.2
    * - 0x004
      - STATUS
      - RO
@@ -358,6 +359,11 @@ except where the table says otherwise.
      - RW
      - [15:0]
      - 16
+   * - 0x030
+     - EVENTS, release 1.2 only
+     - W1C
+     - [0] chain_error_seen
+     - 0 after core reset
    * - 0x040 + 4k
      - FACTOR[k], k = 0 to 15
      - RW
@@ -429,7 +435,26 @@ except where the table says otherwise.
      - [31:0] cuts that hit the floor rate
      - 0 after core reset
 
-Every other offset below 0x1000 is unmapped and gets ERROR.
+Every other offset below 0x1000 is unmapped and gets ERROR. In release 1.0 and 1.1, which have no
+EVENTS register, that includes 0x030.
+
+.. list-table:: ID
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:16]
+     - block
+     - 0x0C2A, Olivine-CRU
+   * - [15:8]
+     - release
+     - 0x01, the major release
+   * - [7:0]
+     - revision
+     - The register map's revision within the release. It is 0x00 in release 1.0 and 1.1 and 0x01 in
+       release 1.2, so a driver that reads 0x01 or more can use EVENTS.
 
 STATUS reads core_ready = 1 when the sweep is done and MBIST has not locked the datapath,
 mbist_locked = 1 from the start of an MBIST run until the next core reset, and core_in_reset = 1 while
@@ -440,6 +465,14 @@ A write to ID or STATUS is ignored and gets OKAY. A counter counts up by one on 
 saturates at 0xFFFF_FFFF, and it shows an event from the second core cycle after it. Any write to a
 counter clears it, whatever the data, and an event in the cycle of the clear is not counted.
 CNT_FLOOR_HITS can count one floor hit from each lane in one cycle.
+
+EVENTS lets a driver learn of a chain error with one read, where it would otherwise compare
+CNT_CHAIN_ERRORS with the value it read last. Its bit chain_error_seen is set by the event that
+CNT_CHAIN_ERRORS counts, a walk cut after 511 hops, and shows it from the same cycle as the counter.
+The bit stays set until software writes EVENTS with bit 0 at 1, and a write with bit 0 at 0 leaves it
+as it is. Unlike a counter, the bit keeps a chain error that comes in the cycle in which the bridge
+performs the clearing write, so a driver that reads 1 and then writes 1 loses no chain error. The
+core reset clears the bit, and the fabric reset does not.
 
 A configuration register written by software takes effect in the core cycle after the bridge performs
 the write. A unit that reads it in the middle of an operation uses the old or the new value, each
@@ -494,7 +527,7 @@ register, and EXTEST, SAMPLE and PRELOAD decode to BYPASS like every other unuse
    * - 0b0001
      - IDCODE
      - 32
-     - 0x1C2A_0001 (version 1, part 0xC2A0, manufacturer field 0, bit 0 set)
+     - 0x1C2A_0001 in release 1.0 and 1.1, 0x2C2A_0001 in release 1.2, fields below
    * - 0b1000
      - MBIST_CTRL
      - 1
@@ -508,6 +541,26 @@ register, and EXTEST, SAMPLE and PRELOAD decode to BYPASS like every other unuse
      - BYPASS
      - 1
      - Captures 0
+
+.. list-table:: IDCODE
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:28]
+     - version
+     - 1 in release 1.0 and 1.1, 2 in release 1.2. The tester tells the metal revision apart by it.
+   * - [27:12]
+     - part
+     - 0xC2A0, Olivine-CRU
+   * - [11:1]
+     - manufacturer
+     - 0
+   * - [0]
+     -
+     - 1, as IEEE 1149.1 requires of an IDCODE
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1
@@ -579,6 +632,9 @@ Where requests meet
        are full.
    * - A configuration write and a unit that reads the register
      - The unit uses the old or the new value, each whole. The order is free.
+   * - A chain error and a write of 1 to EVENTS in one core cycle (release 1.2)
+     - The bit stays set. After a write in an earlier cycle the chain error sets the bit again, and a
+       write in a later cycle clears it.
    * - An AHB access during a core reset, the sweep or an MBIST lock
      - ERROR, except a STATUS read, which gets OKAY. A transfer in flight when the core reset
        asserts ends with ERROR.

@@ -52,8 +52,8 @@ Units
      - Flow table, calendar, releases, recovery, and the east release port register
    * - ``cru_config``
      - core
-     - Core half of the AHB bridge, configuration registers, event counters, the initialization sweep
-       and the datapath reset
+     - Core half of the AHB bridge, configuration registers, event counters, the EVENTS bit of
+       release 1.2, the initialization sweep and the datapath reset
    * - ``cru_ahb_slave``
      - fabric
      - AHB-Lite front end and the fabric half of the bridge
@@ -508,10 +508,12 @@ index for those cycles.
 
 The walker visits all buckets of the chain and deals the flows of each matching bucket. A walk is cut
 after 511 hops (512 buckets visited), the longest chain that has no cycle, and the notification is
-counted as a chain error. The 512th bucket is still dealt if it matches. A notification that matches
-no bucket of its chain makes no cut and is counted as no-match. A walk that is cut without finding a
-match counts as both. In a chain with a cycle, a matching bucket inside the cycle is dealt on each
-visit until the walk is cut. A cycle of two buckets with one match gives 256 deals of the same flows.
+counted as a chain error. From release 1.2 the same event also sets the sticky EVENTS bit, so a driver
+learns of it from one register. The 512th bucket is still dealt if it matches. A notification that
+matches no bucket of its chain makes no cut and is counted as no-match. A walk that is cut without
+finding a match counts as both. In a chain with a cycle, a matching bucket inside the cycle is dealt
+on each visit until the walk is cut. A cycle of two buckets with one match gives 256 deals of the same
+flows.
 
 The index serves one walk at a time. A lookup, and also a configuration access, is taken only when no
 walk access is in flight and the last bucket of the walk before it has been decided. A notification
@@ -890,12 +892,12 @@ that the core has accepted.
 
 The configuration registers live in ``cru_config`` in the core domain, and they are reset by the
 fabric reset synchronized into the core, not by the core reset. The factor table sits in
-``cru_fanout`` and takes the same reset. The event counters are reset by the core reset. Index
-installs and read-backs wait for a cycle in which the index has no sweep write and no walk. A
-configuration access that has waited through one lookup goes ahead of the next lookup, and an install
-waits at most for one walk, however dense the notifications are. The AHB write of INDEX_CMD completes
-only when the index access is done. The register map and the outcomes of accesses are given in
-*Olivine-CRU interface*, section Registers.
+``cru_fanout`` and takes the same reset. The event counters are reset by the core reset, and so is the
+EVENTS bit of release 1.2, which follows the chain-error event. Index installs and read-backs wait for
+a cycle in which the index has no sweep write and no walk. A configuration access that has waited
+through one lookup goes ahead of the next lookup, and an install waits at most for one walk, however
+dense the notifications are. The AHB write of INDEX_CMD completes only when the index access is done.
+The register map and the outcomes of accesses are given in *Olivine-CRU interface*, section Registers.
 
 
 Clocks, resets and crossings
@@ -952,11 +954,11 @@ port therefore accepts no transfer in the cycle its reset asserts, and none whil
 is in reset.
 
 Core reset alone
-  The datapath, the counters and the contents of all macros are lost, and the sweep runs again. The
-  configuration registers are kept. The west ports stay not ready and the east valids low until the
-  sweep ends. The AHB side answers any access except a STATUS read with ERROR while the core is in
-  reset or sweeping. A transfer already in flight when the reset asserts is answered with ERROR by
-  the core half of the bridge, so the front end completes it.
+  The datapath, the counters, the EVENTS bit and the contents of all macros are lost, and the sweep
+  runs again. The configuration registers are kept. The west ports stay not ready and the east valids
+  low until the sweep ends. The AHB side answers any access except a STATUS read with ERROR while the
+  core is in reset or sweeping. A transfer already in flight when the reset asserts is answered with
+  ERROR by the core half of the bridge, so the front end completes it.
 
 Fabric reset alone
   The AHB front end resets with ``ahb_hreadyout`` high, and the configuration registers return to
@@ -1056,9 +1058,12 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b0101. It has IDCODE
-(0x1C2A_0001, loaded in Test-Logic-Reset), BYPASS, MBIST_CTRL and MBIST_STATUS. There is no boundary
-register, and EXTEST and SAMPLE/PRELOAD decode to BYPASS like the other unused codes. ``tdo`` changes
-on the falling edge of ``tck``. The registers are given in *Olivine-CRU interface*, section TAP.
+(loaded in Test-Logic-Reset), BYPASS, MBIST_CTRL and MBIST_STATUS. The IDCODE is 0x1C2A_0001 in
+release 1.0 and 1.1 and 0x2C2A_0001 in release 1.2, whose version field of 2 lets the tester tell the
+metal revision apart. The ID register on the AHB port changes with it, from 0x0C2A_0100 to
+0x0C2A_0101. There is no boundary register, and EXTEST and SAMPLE/PRELOAD decode to BYPASS like the
+other unused codes. ``tdo`` changes on the falling edge of ``tck``. The registers are given in
+*Olivine-CRU interface*, section TAP.
 
 
 Floorplan
@@ -1494,3 +1499,31 @@ open is listed in ``signoff/pending``. The outline that the 54% starting utiliza
 1.2 aspect ratio gave is fixed with it: a die of 177.552 x 211.680 um (37,584 um2) around a core of
 173.232 x 207.360 um (35,921 um2). A later RTL change needs a reason from a report, a review finding or
 a failing test, and must keep this outline.
+
+Release 1.2 changes the function after the freeze, as a metal-only ECO with spare cells on the base
+layers of release 1.1. It adds the EVENTS register at 0x030 with its sticky bit chain_error_seen, and
+it changes the ID register from 0x0C2A_0100 to 0x0C2A_0101 and the TAP IDCODE from 0x1C2A_0001 to
+0x2C2A_0001. There are two reasons. Until then a driver learned of a chain error only by reading
+CNT_CHAIN_ERRORS and comparing it with the value it read last, and it needs one register poll to learn
+of it. Software and the tester must also tell the metal revision apart from the earlier releases, and
+the two identifiers are what they read. The registers are given in *Olivine-CRU interface*, sections
+Registers and TAP.
+
+The changes to the RTL, the reference model and the testbench are one patch,
+``eco/release_1_2.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``, and the ECO
+has its own sign-off configuration, ``signoff/olivine_cru_eco.toml``, which reads that copy.
+``rtl/``, ``model/`` and ``tb/`` stay at release 1.1, so that ``make`` rebuilds the release 1.1
+database that the ECO starts from. In ``rtl/`` the patch changes only ``cru_pkg`` (ID_VALUE and
+IDCODE_VALUE) and ``cru_config``, where every other register and signal keeps its name, so that the
+equivalence proof of the ECO can match the registers of the patched netlist to those of the release
+1.1 layout by name. The new bit is a plain
+flop on ``clk`` with a synchronous core reset and no clock gate, because the layout builds it from a
+spare flop clocked from an ungated leaf. A chain error in the cycle of a clearing write takes
+priority over the write.
+
+The bench already has the twelve runs that the sign-off allows, so the new checks join existing runs.
+The ``chains`` run sets the bit with a cut walk, keeps it through a write of 0 and a fabric reset,
+and clears it with a write of 1 and with a core reset. It also finds the cycle of the cut from the
+ports, as the first launch distance at which a clear of CNT_CHAIN_ERRORS loses the event, and then
+clears EVENTS one cycle before the cut, in its cycle and one cycle after it. The ``ahb`` run reads
+both identifiers and finds 0x030 mapped.

@@ -22,7 +22,9 @@ def main():
     parser.add_argument("--map", required=True, help="JSON of the die, macros and spares, for the picture")
     parser.add_argument("--reach-um", type=float, default=15.0, help="planned distance to the nearest spare of each type")
     parser.add_argument("--min-share-pct", type=float, default=1.5)
+    parser.add_argument("--used", help="an ECO's patch report, whose spares_used are left out of the tie-off check and the reach")
     args = parser.parse_args()
+    used = json.load(open(args.used))["spares_used"] if args.used else {}
 
     database = odb.dbDatabase.create()
     odb.read_db(database, args.odb)
@@ -55,8 +57,9 @@ def main():
             continue
         cell_area += area(inst)
         if inst.getName().startswith("spare_"):
-            spares[master.getName()].append(center(inst))
             spare_area += area(inst)
+            if inst.getName() not in used:
+                spares[master.getName()].append(center(inst))
         else:
             cells.append(center(inst))
     if not spares or not cells:
@@ -66,6 +69,10 @@ def main():
     faults = []
     for inst in block.getInsts():
         if not inst.getName().startswith("spare_") or inst.getMaster().getName().startswith("TIE"):
+            continue
+        if inst.getName() in used:
+            if inst.getMaster().getName().split("_ASAP7")[0] != used[inst.getName()]:
+                faults.append(f"{inst.getName()} is not the {used[inst.getName()]} that the patch used")
             continue
         for iterm in inst.getITerms():
             if iterm.getSigType() in ("POWER", "GROUND"):
@@ -79,7 +86,18 @@ def main():
             faults.append(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
 
     # Distance from each standard cell to the nearest spare of each type, on a coarse bucket grid
-    lines = [f"spares in {args.odb}", "", f"{'type':28s} {'count':>6s} {'reach_um':>9s}  farthest cell at"]
+    lines = [f"spares in {args.odb}", ""]
+    if used:
+        missing = sorted(set(used) - {inst.getName() for inst in block.getInsts()})
+        faults += [f"{name} used by the patch is not in the database" for name in missing]
+        lines.append(f"used by the ECO ({len(used)}):")
+        lines += [f"  {name} {kind}" for name, kind in sorted(used.items())]
+        counts = defaultdict(int)
+        for kind in used.values():
+            counts[kind] += 1
+        lines.append("used by type: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+        lines += ["", "unused spares:"]
+    lines.append(f"{'type':28s} {'count':>6s} {'reach_um':>9s}  farthest cell at")
     worst_reach = 0.0
     for name in sorted(spares):
         points = spares[name]
@@ -113,7 +131,7 @@ def main():
     lines += [
         "",
         f"clusters {clusters}",
-        f"spare_cells {sum(len(points) for points in spares.values())}",
+        f"spare_cells {sum(len(points) for points in spares.values()) + len(used)} ({len(used)} used)",
         f"spare_area_um2 {spare_area:.1f}",
         f"standard_cell_area_um2 {cell_area:.1f} (taps and fill left out, spares counted)",
         f"spare_share_pct {share:.2f}",
@@ -121,9 +139,11 @@ def main():
         f"tie_off_faults {len(faults)}",
     ]
     lines += [f"  {fault}" for fault in faults[:20]]
-    verdict = not faults and share >= args.min_share_pct and worst_reach <= args.reach_um * 1.1
-    lines.append(f"SPARES {'PASS' if verdict else 'FAIL'} (reach at most {args.reach_um * 1.1:.1f} um, "
-                 f"share at least {args.min_share_pct}%)")
+    # After an ECO the used spares leave gaps, so the reach of the rest is given, not judged
+    reach_met = worst_reach <= args.reach_um * 1.1 or bool(used)
+    verdict = not faults and share >= args.min_share_pct and reach_met
+    bar = f"reach of unused spares given only" if used else f"reach at most {args.reach_um * 1.1:.1f} um"
+    lines.append(f"SPARES {'PASS' if verdict else 'FAIL'} ({bar}, share at least {args.min_share_pct}%)")
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
