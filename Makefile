@@ -45,18 +45,28 @@ POWER_TOML := signoff/olivine_cru.power.toml
 power-sources: $(FLOW_BUILD)/final.odb
 	POWER_ODB=$< POWER_TOML=$(FLOW_BUILD)/power.toml POWER_COMMITTED=$(POWER_TOML) $(OPENROAD) -exit scripts/power_sources.tcl
 
-# Full rebuild to GDS, the sign-off run and the project's own scripts on the final database,
-# then the same for the release 1.2 ECO on that database (eco/eco.mk). A release runs both
-# with the release bars, under which nothing may be open.
+# Full rebuild to GDS, then two branches side by side: the sign-off run and the project's own
+# scripts on the final database, and the release 1.2 ECO on that database with its own sign-off
+# and scripts (eco/eco.mk). The branches take the built release 1.1 files as they are, so that
+# neither checks the flow's stamps while the other runs. A release runs both with the release
+# bars, under which nothing may be open.
+BRANCH_THREADS := 7
+BASE_AS_BUILT := $(foreach file,final.odb final.def final.v final.gds,-o $(FLOW_BUILD)/$(file))
+
 signoff release: $(FLOW_BUILD)/final.gds power-sources
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) $(if $(filter release,$@),--release)
-	$(MAKE) shift-sim SHIFT_SIM_ODB=$(FLOW_BUILD)/final.odb
-	$(MAKE) xprop-sim mbist-sim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
+	$(MAKE) -j2 $(BASE_AS_BUILT) base-$@ eco-$@ THREADS=$(BRANCH_THREADS)
+	$(MAKE) eco-lef
+
+.PHONY: base-signoff base-release
+
+base-signoff base-release:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) $(if $(filter base-release,$@),--release)
+	$(MAKE) $(BASE_AS_BUILT) shift-sim SHIFT_SIM_ODB=$(FLOW_BUILD)/final.odb
+	$(MAKE) $(BASE_AS_BUILT) xprop-sim mbist-sim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
 	python3 scripts/check_targets.py --odb $(FLOW_BUILD)/final.odb
-	$(MAKE) spare-report
-	$(MAKE) views
-	$(MAKE) views-readback views-sdc-readback
-	$(MAKE) eco-$@
+	$(MAKE) $(BASE_AS_BUILT) spare-report
+	$(MAKE) $(BASE_AS_BUILT) views
+	$(MAKE) $(BASE_AS_BUILT) views-readback views-sdc-readback
 
 # Spare cells of the final database, by type, area share and reach, with their map
 spare-report: $(FLOW_BUILD)/final.odb

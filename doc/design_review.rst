@@ -296,3 +296,83 @@ fix is in release 1.1, with the spare cells of the specification's section Spare
        obstruction-aware. The slew at TT is 50.3 ps and the port registers lie within 29.0 ps of the
        mean.
      - clocks check of run ``release_1_1``
+
+Release 1.2 patch
+=================
+
+Release 1.2 is a metal-only ECO on the base layers of release 1.1 (*Olivine-CRU specification*,
+section RTL freeze). The hazards of the patch below were worked through before it was routed, each
+with the check that covers it. Two findings from reading release 1.1 stay open, because a change of
+metal alone can't reach them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The base that the ECO starts from is rebuilt, not taken from the tape-out. A changed script
+       or tool would give a different database, and the patch would land on a die that was never
+       made.
+     - serious
+     - Before the patch stage, make compares the hashes of the rebuilt final DEF and netlist with
+       those of release 1.1 (``eco/release_1_1.sha256``) and stops on a difference.
+     - ``build/eco/base.ok`` of every ECO build
+   * - E2
+     - The new register is a spare DFFHQNx1, which has no scan input. Left off the chains, its
+       stuck-at faults go untested; put on a chain, a wrong multiplexer or a missed inversion breaks
+       the chain for the tester.
+     - serious
+     - The scan multiplexer is built from the flop's own cluster (two INVx2, a NOR2 and an AOI21),
+       the flop takes one hop of the nearest ``clk`` chain, and the chain definition marks the
+       flop and flips the parity of the cells after it.
+     - shift simulation of the ECO netlist, targets script's chain trace, sign-off's equiv
+   * - E3
+     - A register that keeps its state needs a clock in every cycle in which the state may change.
+       On a gated leaf the bit would miss a cut or a clearing write.
+     - serious
+     - The flop hangs on the nearest ungated ``clk`` leaf, ``clknet_leaf_7_clk_regs``, which also
+       clocks the bridge's ``busy`` flop.
+     - sign-off's equiv (clock and edge of every register), the bench on the final netlist
+   * - E4
+     - The IDCODE's version field moves from 1 to 2, so bits 28 and 29 of the data register change
+       their capture values. New gates would need two more clusters near the TAP.
+     - minor
+     - The next-state gates of bits 28 and 29 trade places, each taking the shift input of its new
+       bit: no spare is used.
+     - sign-off's equiv, the ``ahb`` bench run through the TAP
+   * - E5
+     - A rerouted net can pass close to a held wire. The router holds every unchanged net as fixed
+       wiring and does not check corner spacing against it.
+     - DRC
+     - The neighbours that the sign-off routing check finds too close are routed again with the
+       patch, and listed in ``eco/patch.toml``.
+     - routing check of the ECO's sign-off run
+   * - E6
+     - Read data bit 0 and the response error gain up to four levels of x1 spare gates and wires of
+       up to 40 um.
+     - timing
+     - The gates are taken from the clusters nearest the copy registers, and the paths are timed
+       with the rest.
+     - slack and electrical checks of the ECO's sign-off run
+   * - E7
+     - Hold on ``tms`` into the TAP was +2.8 ps at FF, below the flow's 10 ps margin.
+     - margin
+     - A spare BUFx4 drives the TAP's input buffer from the ``tms`` pin.
+     - slack check of the ECO's sign-off run
+   * - E8
+     - The ``scan_en`` tree is a string of repair buffers up to 53 levels deep (up to 2,413 ps at
+       SS), not a built tree.
+     - margin
+     - Open. It needs new cells, so it waits for a base-layer release.
+     - runs/release_1_1.rst
+   * - E9
+     - Setup slack fell from +16.9 to +9.3 ps on a lane multiplier path between release 1.0 and
+       release 1.1.
+     - margin
+     - Open. The path is inside the multiplier's logic, which a metal change can't resize.
+     - slack check of every sign-off run

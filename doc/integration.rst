@@ -758,6 +758,59 @@ and the largest distance from any standard cell to the nearest spare of each typ
 map (``build/flow/reports/spares_final.txt`` and ``spares_map.png``). The figures of the release run
 are in runs/release_1_1.rst.
 
+Release 1.2
+===========
+
+Release 1.2 is a metal-only change of release 1.1. Every cell, filler and tap stays where release 1.1
+placed it, and the change is made in spare cells and in the masks from M1 to M5. The block's
+function gains the EVENTS register at 0x030, whose bit 0 ``chain_error_seen`` is set by a chain
+error and cleared by writing 1, and the identifiers change so that software and the tester can tell
+the revision apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Identifier
+     - Releases 1.0 and 1.1
+     - Release 1.2
+   * - AHB ID register (0x000)
+     - 0x0C2A_0100
+     - 0x0C2A_0101
+   * - TAP IDCODE
+     - 0x1C2A_0001
+     - 0x2C2A_0001 (version field 2)
+
+*Olivine-CRU interface*, sections Registers and TAP, gives the fields. The ports, the pins, the LEF,
+the power grid and the outline are those of release 1.1, so a top that holds release 1.1 takes
+release 1.2 by swapping the GDS, the netlist and the timing views.
+
+Masks
+-----
+
+``make eco-masks`` compares the two GDS files layer by layer (``build/eco/reports/masks.txt``). The
+masks to recut are M1, V1, M2, V2, M3, V3, M4, V4 and M5. No layer below M1 differs. M1 changes only
+in the landing pads of V1 vias that the ECO adds or removes at cell pins, each within 0.05 um of its
+cut. The router was held to M2 to M5, so V5 and everything above it, the M8 and M9 supply straps
+included, are unchanged.
+
+Spares used and left
+--------------------
+
+The change takes 29 of the 1,260 spare cells, from seven clusters between the configuration block
+and the TAP: ten NAND2x1, eight NOR2x1, six INVx2, three AOI21x1, one BUFx4 and one DFFHQNx1. The
+other 1,231 spares are unchanged, and every standard cell still has a spare of each type within
+about 29 um. ``make eco-spare-report`` lists the used spares by name and type and checks the rest
+(``build/eco/reports/spares_final.txt``).
+
+The EVENTS bit is the spare flop ``spare_c03_r09_DFFHQNx1_0``, clocked from the ungated leaf
+``clknet_leaf_7_clk_regs``. It sits on chain 1 between
+``gen_lane[1].u_lane.u_inverse_multiplier.carry_q[34]`` and ``u_mbist.run_sync``, behind a scan
+multiplexer of gates from its own cluster. Chain 1 now has 453 flops and the other chains 451 and
+452. Like the scan flops it gives only QN, so it inverts the shifted bit, and the chain definition
+``olivine_cru_scan_chains.json`` of release 1.2 lists it with its parity. A spare BUFx4 now drives
+the TAP's input buffer from ``tms``, which raises the hold margin of the ``tms`` paths.
+
 Hand-off views
 ==============
 

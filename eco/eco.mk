@@ -50,17 +50,15 @@ $(ECO_BUILD)/11_patch.odb: $(ECO_BUILD)/patch.stamp
 	  $(call ECO_TIME,11_patch) $(OPENROAD) -exit -python -log $(ECO_BUILD)/11_patch.log eco/patch.py
 
 $(ECO_BUILD)/route.stamp: $(ECO_BUILD)/11_patch.odb FORCE
-	$(call write_stamp,$(ECO_BUILD)/11_patch.def $(ECO_BUILD)/changed_nets.txt eco/route.py,$(ECO_ROUTING_LAYERS) $(ECO_DROUTE_END_ITERATION) $(FLOW_THREADS))
+	$(call write_stamp,$(ECO_BUILD)/11_patch.def $(ECO_BUILD)/changed_nets.txt eco/patch.toml eco/route.py eco/route_rounds.py eco/splice.py,$(ECO_ROUTING_LAYERS) $(ECO_DROUTE_END_ITERATION) $(FLOW_THREADS))
 
-$(ECO_BUILD)/12_route.def: $(ECO_BUILD)/route.stamp
-	THREADS=$(FLOW_THREADS) $(call ECO_TIME,12_route) $(OPENROAD) -exit -python -log $(ECO_BUILD)/12_route.log eco/route.py
+$(ECO_BUILD)/13_eco.def: $(ECO_BUILD)/route.stamp
+	OPENROAD="$(OPENROAD)" THREADS=$(FLOW_THREADS) $(call ECO_TIME,12_route) python3 eco/route_rounds.py eco/patch.toml
 
-$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/12_route.def FORCE
-	$(call write_stamp,$< $(ECO_BUILD)/11_patch.def $(ECO_BUILD)/changed_nets.txt eco/splice.py eco/finish.tcl,$(FILL_CELLS) $(TAP_CELL))
+$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/13_eco.def FORCE
+	$(call write_stamp,$< eco/finish.tcl,$(FILL_CELLS) $(TAP_CELL))
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
-	python3 eco/splice.py $(ECO_BUILD)/11_patch.def $(ECO_BUILD)/12_route.def $(ECO_BUILD)/changed_nets.txt \
-	  $(ECO_BUILD)/13_eco.def $(ECO_BUILD)/13_changed.def
 	$(call ECO_TIME,final) $(OPENROAD) -exit -log $(ECO_BUILD)/final.log eco/finish.tcl
 	cp $(FLOW_BUILD)/3_scan.odb $(ECO_BUILD)/3_scan.odb
 
@@ -86,20 +84,21 @@ ECO_SIGNOFF_OUT := build/signoff/olivine_cru_eco
 ECO_NETSIM := $(ECO_BUILD)/netsim
 ECO_REPORTS := $(ECO_BUILD)/reports
 
-.PHONY: eco-signoff eco-release eco-scripts eco-spare-report eco-masks eco-views eco-picture
+.PHONY: eco-signoff eco-release eco-scripts eco-spare-report eco-masks eco-views eco-picture eco-lef
 
 eco-signoff eco-release: $(ECO_BUILD)/final.gds $(ECO_SRC)/design.json eco-synth
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(if $(filter eco-release,$@),--release)
-	$(MAKE) eco-scripts
+	$(MAKE) $(BASE_AS_BUILT) eco-scripts
 
 eco-scripts: $(ECO_BUILD)/final.gds
 	POWER_ODB=$(ECO_BUILD)/final.odb POWER_TOML=$(ECO_BUILD)/power.toml POWER_COMMITTED=$(POWER_TOML) \
 	  $(OPENROAD) -exit scripts/power_sources.tcl
-	$(MAKE) shift-sim-netlist FLOW_BUILD=$(ECO_BUILD) NETSIM_BUILD=$(ECO_NETSIM)
-	$(MAKE) xprop-sim mbist-sim NETSIM_NETLIST=$(ECO_BUILD)/final.v NETSIM_BUILD=$(ECO_NETSIM)
+	$(MAKE) $(BASE_AS_BUILT) shift-sim-netlist FLOW_BUILD=$(ECO_BUILD) NETSIM_BUILD=$(ECO_NETSIM)
+	XPROP_PARAMETERS="-Pxprop_tb.IDCODE=32'h2C2A0001 -Pxprop_tb.ID_VALUE=32'h0C2A0101" \
+	  $(MAKE) $(BASE_AS_BUILT) xprop-sim mbist-sim NETSIM_NETLIST=$(ECO_BUILD)/final.v NETSIM_BUILD=$(ECO_NETSIM)
 	python3 scripts/check_targets.py --odb $(ECO_BUILD)/final.odb
-	$(MAKE) eco-spare-report eco-masks eco-picture
-	$(MAKE) eco-views
+	$(MAKE) $(BASE_AS_BUILT) eco-spare-report eco-masks eco-picture
+	$(MAKE) $(BASE_AS_BUILT) eco-views
 
 # Spares: the used ones by name and type, every unused one unchanged since the base
 eco-spare-report: $(ECO_BUILD)/final.odb
@@ -122,4 +121,7 @@ eco-picture: $(ECO_BUILD)/final.odb
 eco-views: $(ECO_BUILD)/final.gds
 	$(MAKE) -o $(ECO_BUILD)/final.gds views views-readback views-sdc-readback handoff-shift-sim handoff-mbist-sim \
 	  FLOW_BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+
+# The ECO changes no pin or obstruction, so its abstract must equal release 1.1's
+eco-lef:
 	python3 scripts/lef_compare.py $(FLOW_BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP).lef

@@ -3,21 +3,36 @@
 # Every source is read from the release 1.1 netlist before any pin moves. Inputs that a gate
 # does not list stay on its cluster's tie net.
 
-# Spares that the router can't reach without a short: the output pin of this NAND2 lies
-# under another net's M2 wire
+# Spares left out: the output pin of the first lies under another net's M2 wire, and the
+# second put its output net beside the hclk trunk, which is not routed again
 [assign]
-avoid = ["spare_c04_r09_NAND2x1_0"]
+avoid = ["spare_c04_r09_NAND2x1_0", "spare_c03_r10_NAND2x1_1"]
 
-# Nets that the patch does not change but that are routed again with it. The router
-# holds every other net as fixed wiring and does not check corner spacing against it, so
-# these neighbours of the new wires, which the sign-off routing check found too close at a
-# corner, are routed together with the patch.
+# Nets that the patch does not change but that are routed again with it. The router holds
+# every other net as fixed wiring and does not check corner spacing against it, so these
+# neighbours of the new wires, which the sign-off routing check found too close at a corner
+# in five trial routings, are routed together with the patch.
 [route]
 also = [
   "_30383_", "_30744_", "_32994_", "_34408_", "_35475_", "_37602_", "_37697_", "cfg_index_wdata[116]",
   "gen_lane[1].u_lane.gen_bank[1].u_bank.macro_wdata[48]", "net1090", "net13779", "spare_c03_r08_tie_high",
-  "spare_c03_r10_tie_high",
+  "spare_c03_r10_tie_high", "gen_lane[0].u_lane.lreq_recip[7]", "net9961", "_30062_", "_30376_",
+  "gen_lane[0].u_lane.lreq_recip[9]", "net11888", "_30027_", "_30410_", "_32333_", "_32403_", "_33105_",
+  "gen_lane[1].u_lane.u_rate_multiplier.gen_level[5].rows_out[33]", "_30026_", "_33740_", "_30122_",
+  "spare_c02_r09_tie_high",
 ]
+
+# Later rounds route the nets that the routing check found at a corner too close to held
+# wiring again, each with a small keep-out at the point that the check gave
+keepout_um = 0.04
+
+[[route.round]]
+nets = ["eco_seen_next_n", "_30026_", "_30410_", "cfg_factor_wdata[0]"]
+keepouts = [["M2", 49.602, 166.491], ["M3", 46.107, 155.653], ["M3", 50.895, 180.462], ["M3", 72.351, 184.079]]
+
+[[route.round]]
+nets = ["eco_seen_next_n"]
+keepouts = [["M2", 49.602, 166.491], ["M3", 79.083, 166.452]]
 
 # Copy address decode: offset 0x000 (ID) and 0x030 (EVENTS), from the copy flops' QN
 [[gate]]

@@ -1,6 +1,8 @@
-# Routing of the nets that the patch changed, in a scratch database read from the patched DEF.
-# Every other routed net becomes a special net whose shapes the router must leave alone,
-# so that their wiring stays exactly as it was. Only the changed nets' routes are kept.
+# Routing of the nets that the patch changed, in a scratch database read from a DEF. Every
+# other routed net becomes a special net whose shapes the router must leave alone, so that
+# their wiring stays exactly as it was. Only the routed nets' wires are kept from here.
+# ECO_ROUTE_INPUT names the DEF, ECO_ROUTE_NETS the nets to route (their wires, if any, are
+# removed first) and ECO_ROUTE_OUTPUT the routed DEF.
 import os
 
 import odb
@@ -12,10 +14,14 @@ design = openroad.Design(tech)
 tech.readLef(env["TECH_LEF"])
 for lef in env["CELL_LEFS"].split() + env["MACRO_LEFS"].split():
     tech.readLef(lef)
-build = env["ECO_BUILD"]
-design.readDef(f"{build}/11_patch.def")
+design.readDef(env["ECO_ROUTE_INPUT"])
 block = design.getBlock()
-changed = set(open(f"{build}/changed_nets.txt").read().split())
+changed = set(open(env["ECO_ROUTE_NETS"]).read().split())
+for name in changed:
+    net = block.findNet(name)
+    assert net is not None, f"no net {name}"
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
 
 # Held nets: wires to special wires
 held = 0
@@ -41,13 +47,24 @@ for net in block.getNets():
     held += 1
 print(f"eco route: {held} nets held as special wiring, {len(changed)} nets to route")
 
+# Keep-outs of this round: small routing obstructions at the corners that the routing check
+# found too close to held wiring, which the router does not check against
+keepouts = env.get("ECO_ROUTE_KEEPOUTS")
+if keepouts:
+    dbu = block.getDbUnitsPerMicron()
+    for line in open(keepouts).read().splitlines():
+        layer_name, *box = line.split()
+        layer = block.getDataBase().getTech().findLayer(layer_name)
+        assert layer is not None, f"no layer {layer_name}"
+        odb.dbObstruction_create(block, layer, *(int(round(float(value) * dbu)) for value in box))
+
 layers = env["ECO_ROUTING_LAYERS"]
 design.evalTclString(f"set_thread_count {env['THREADS']}")
 design.evalTclString(f"set_routing_layers -signal {layers} -clock {layers}")
-design.evalTclString(f"global_route -guide_file {build}/12_route.guide -verbose")
-design.evalTclString(f"detailed_route -output_drc {build}/12_route_drc.rpt -droute_end_iter {env['ECO_DROUTE_END_ITERATION']} "
+design.evalTclString("global_route -verbose")
+design.evalTclString(f"detailed_route -output_drc {env['ECO_ROUTE_OUTPUT']}.drc -droute_end_iter {env['ECO_DROUTE_END_ITERATION']} "
                      "-verbose 1")
-design.writeDef(f"{build}/12_route.def")
+design.writeDef(env["ECO_ROUTE_OUTPUT"])
 
 unrouted = [name for name in sorted(changed) if block.findNet(name) is not None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1

@@ -483,7 +483,13 @@ def next_element(net, seen, depth=0):
             continue
         if (is_flop(inst.getMaster()) and name == "SI") or (is_latch(inst.getMaster()) and name == "D"):
             return inst
-        if is_buffer(inst.getMaster()) and term.isInputSignal():
+        # A spare flop that an ECO put on a chain has no SI: its scan multiplexer is an AOI21
+        # of its cluster with the scan input on A2, then an inverter into D
+        spare = inst.getName().startswith("spare_")
+        if spare and is_flop(inst.getMaster()) and name == "D" and iterm(inst, "SI") is None:
+            return inst
+        if is_buffer(inst.getMaster()) and term.isInputSignal() or \
+                spare and inst.getMaster().getName().startswith("AOI21") and name == "A2":
             onward.append(output_of(inst).getNet())
     for branch in onward:
         found = next_element(branch, seen, depth + 1)

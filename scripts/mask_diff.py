@@ -172,18 +172,18 @@ masks = list(dict.fromkeys(base_name(key) for key, _ in changed))
 lines.append(f"MASKS TO RECUT: {' '.join(masks) if masks else 'none'}")
 
 # Base layers must match
-failed = False
+verdicts = []
 for key, shapes in changed:
     if not is_base_layer(key):
         continue
     centres = sorted((polygon.bbox().center() for polygon in shapes.each()), key=lambda point: (point.y, point.x))
-    lines.append(f"FAIL {key[0]}/{key[1]} {kit_names.get(key, 'not named by the kit')} differs in {shape_count(shapes)}, "
-                 f"at (um) {' '.join(um(point) for point in centres[:10])}")
-    failed = True
+    verdicts.append(f"FAIL {key[0]}/{key[1]} {kit_names.get(key, 'not named by the kit')} differs in "
+                    f"{shape_count(shapes)}, at (um) {' '.join(um(point) for point in centres[:10])}")
 
 # M1 landing pads
-# Every M1 difference must overlap, or lie within landing_reach of, a V1 cut that only one
-# of the two files has. The cut tells whether the pad was added or removed.
+# Every M1 difference must lie wholly within landing_reach of a V1 cut that only one of the
+# two files has, so that only pads pass and not M1 wire. The cut tells whether the pad was
+# added or removed.
 reach = round(landing_reach / dbu)
 beside_added = added_cuts.merged().sized(reach)
 beside_removed = removed_cuts.merged().sized(reach)
@@ -192,8 +192,9 @@ for key, shapes in changed:
     if key not in landing_keys:
         continue
     name = f"{key[0]}/{key[1]} {kit_names[key]}"
-    added_side = set(shapes.interacting(beside_added).each())
-    removed_side = set(shapes.interacting(beside_removed).each())
+    added_side = set(shapes.inside(beside_added).each())
+    removed_side = set(shapes.inside(beside_removed).each())
+    either_side = set(shapes.inside(beside_added + beside_removed).each())
     loose = pya.Region()
     for polygon in shapes.each():
         if polygon in added_side and polygon in removed_side:
@@ -202,18 +203,20 @@ for key, shapes in changed:
             pads.append((name, polygon, "of a new V1 cut"))
         elif polygon in removed_side:
             pads.append((name, polygon, "of a removed V1 cut"))
+        elif polygon in either_side:
+            pads.append((name, polygon, "of a new and a removed V1 cut"))
         else:
             loose.insert(polygon)
     if loose.is_empty():
         continue
     centres = sorted((polygon.bbox().center() for polygon in loose.each()), key=lambda point: (point.y, point.x))
-    lines.append(f"FAIL {name} differs in {shape_count(loose)} with no new or removed V1 cut within "
-                 f"{landing_reach} um, at (um) {' '.join(um(point) for point in centres[:10])}")
-    failed = True
+    verdicts.append(f"FAIL {name} differs in {shape_count(loose)} not wholly within {landing_reach} um of a new "
+                    f"or removed V1 cut, at (um) {' '.join(um(point) for point in centres[:10])}")
 
 pads.sort(key=lambda pad: (pad[0], pad[1].bbox().center().y, pad[1].bbox().center().x))
 if pads:
-    lines.append(f"M1 differs in {len(pads)} landing pads of new or removed V1 cuts (within {landing_reach} um)")
+    lines.append(f"M1 differs in {len(pads)} landing pad{'s' if len(pads) != 1 else ''} of new or removed V1 cuts "
+                 f"(M1 within {landing_reach} um of the cut)")
 for name, polygon, cause in pads[:listed_pads]:
     box = polygon.bbox()
     lines.append(f"PAD {name} at {um(box.center())} um, {box.width() * dbu:.3f} x {box.height() * dbu:.3f} um: "
@@ -221,8 +224,9 @@ for name, polygon, cause in pads[:listed_pads]:
 if len(pads) > listed_pads:
     lines.append(f"PAD ... {len(pads) - listed_pads} more not listed")
 
-if not failed and pads:
+lines.extend(verdicts)
+if not verdicts and pads:
     lines.append("PASS no layer below M1 differs, and every M1 difference is the landing pad of a new or removed V1 cut")
-elif not failed:
+elif not verdicts:
     lines.append("PASS no layer below V1 differs")
-finish(not failed)
+finish(not verdicts)

@@ -23,7 +23,8 @@ sed -E 's/^(\s*)buf \((QN?), /\1buf #(0.02) (\2, /' "$cells/asap7sc7p5t_SEQ_RVT_
 sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$out/netlist.v"
 
 # Build
-iverilog -g2012 -o "$out/xprop.vvp" -s xprop_tb \
+# XPROP_PARAMETERS: iverilog -P settings, such as another release's identifiers
+iverilog -g2012 ${XPROP_PARAMETERS:-} -o "$out/xprop.vvp" -s xprop_tb \
   tests/cases/xprop_tb.v "$out/netlist.v" "$out/seq_cells.v" \
   "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_OA_RVT_TT_201020.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" "$cells/empty.v" \
