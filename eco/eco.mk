@@ -50,16 +50,16 @@ $(ECO_BUILD)/11_patch.odb: $(ECO_BUILD)/patch.stamp
 	  $(call ECO_TIME,11_patch) $(OPENROAD) -exit -python -log $(ECO_BUILD)/11_patch.log eco/patch.py
 
 $(ECO_BUILD)/route.stamp: $(ECO_BUILD)/11_patch.odb FORCE
-	$(call write_stamp,$(ECO_BUILD)/11_patch.def $(ECO_BUILD)/changed_nets.txt eco/patch.toml eco/route.py eco/route_rounds.py eco/splice.py,$(ECO_ROUTING_LAYERS) $(ECO_DROUTE_END_ITERATION) $(FLOW_THREADS))
+	$(call write_stamp,$(ECO_BUILD)/11_patch.def $(ECO_BUILD)/changed_nets.txt eco/patch.toml eco/route.py eco/route_rounds.py eco/splice.py eco/wires.py,$(ECO_ROUTING_LAYERS) $(ECO_DROUTE_END_ITERATION) $(FLOW_THREADS))
 
 $(ECO_BUILD)/13_eco.def: $(ECO_BUILD)/route.stamp
 	OPENROAD="$(OPENROAD)" THREADS=$(FLOW_THREADS) $(call ECO_TIME,12_route) python3 eco/route_rounds.py eco/patch.toml
 
 $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/13_eco.def FORCE
-	$(call write_stamp,$< eco/finish.tcl,$(FILL_CELLS) $(TAP_CELL))
+	$(call write_stamp,$< $(ECO_BUILD)/route_rounds.txt eco/finish.py eco/wires.py,$(FILL_CELLS) $(TAP_CELL))
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
-	$(call ECO_TIME,final) $(OPENROAD) -exit -log $(ECO_BUILD)/final.log eco/finish.tcl
+	$(call ECO_TIME,final) $(OPENROAD) -exit -python -log $(ECO_BUILD)/final.log eco/finish.py
 	cp $(FLOW_BUILD)/3_scan.odb $(ECO_BUILD)/3_scan.odb
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb

@@ -3,10 +3,16 @@
 # their wiring stays exactly as it was. Only the routed nets' wires are kept from here.
 # ECO_ROUTE_INPUT names the DEF, ECO_ROUTE_NETS the nets to route (their wires, if any, are
 # removed first) and ECO_ROUTE_OUTPUT the routed DEF.
+import json
 import os
+import re
+import sys
 
 import odb
 import openroad
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import wires  # noqa: E402
 
 env = os.environ
 tech = openroad.Tech()
@@ -65,6 +71,27 @@ design.evalTclString("global_route -verbose")
 design.evalTclString(f"detailed_route -output_drc {env['ECO_ROUTE_OUTPUT']}.drc -droute_end_iter {env['ECO_DROUTE_END_ITERATION']} "
                      "-verbose 1")
 design.writeDef(env["ECO_ROUTE_OUTPUT"])
+
+# The routed nets' wires as the router made them, for the final database, with the offsets
+# of their patches from the DEF just written
+patches = {}
+in_nets = False
+name = None
+for line in open(env["ECO_ROUTE_OUTPUT"]):
+    if line.startswith("NETS "):
+        in_nets = True
+    elif line.startswith("END NETS"):
+        break
+    elif in_nets:
+        entry = re.match(r"\s*- (\S+)", line)
+        if entry:
+            name = entry[1]
+        if name in changed:
+            patches.setdefault(name, []).extend(
+                [int(value) for value in rect] for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", line))
+with open(f"{env['ECO_ROUTE_OUTPUT']}.wires.json", "w") as stream:
+    json.dump({name: wires.export_wire(block.findNet(name), patches.get(name, [])) for name in sorted(changed)
+               if block.findNet(name).getWire() is not None}, stream)
 
 unrouted = [name for name in sorted(changed) if block.findNet(name) is not None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1

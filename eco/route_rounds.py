@@ -16,8 +16,12 @@ for entry in patch.get("route", {}).get("round", []):
     nets = [re.sub(r"(?<!\\)([\[\]])", r"\\\1", name) for name in entry["nets"]]
     rounds.append((nets, entry.get("keepouts", [])))
 
+for name in os.listdir(build):
+    if name.startswith(("12_route_", "13_eco_", "route_")):
+        os.remove(f"{build}/{name}")
 source = f"{build}/11_patch.def"
 routed_all = []
+wire_files = []
 for number, (nets, keepouts) in enumerate(rounds):
     listing = f"{build}/route_{number}_nets.txt"
     with open(listing, "w") as stream:
@@ -34,12 +38,15 @@ for number, (nets, keepouts) in enumerate(rounds):
     command = openroad + ["-exit", "-python", "-log", f"{build}/12_route_{number}.log", "eco/route.py"]
     if subprocess.run(command, env=environment).returncode:
         sys.exit(f"eco route: round {number} failed")
+    wire_files.append(f"{output}.wires.json")
     spliced = f"{build}/13_eco_{number}.def"
     if subprocess.run([sys.executable, "eco/splice.py", source, output, listing, spliced]).returncode:
         sys.exit(f"eco route: splice of round {number} failed")
     routed_all += [name for name in nets if name not in routed_all]
     source = spliced
 
+with open(f"{build}/route_rounds.txt", "w") as stream:
+    stream.write("\n".join(wire_files) + "\n")
 with open(f"{build}/routed_nets.txt", "w") as stream:
     stream.write("\n".join(routed_all) + "\n")
 os.replace(source, f"{build}/13_eco.def")

@@ -124,3 +124,18 @@ runs/signoff.csv::
 
 Its frozen figures are ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` of
 0 and ``nets_rerouted`` of 91.
+
+The hand-off views of that database failed their read-back. The final database had been read
+from the spliced DEF, and OpenROAD's extraction of it gave the views' SPEF half the resistance of
+release 1.1's (11.3 against 21.4 Mohm in sum over all nets), because it split the wires it had
+read from DEF into fewer nodes. The stand-alone SDCs then timed 11.7 ps better at SS than
+sign-off, whose own extraction had given both databases the same clock arrival (395.8 ps)::
+
+    func     ss     setup      21.07     21.07      9.33       11.74        1.19  179, 179
+    views_sdc_compare: 4 modes at SS and FF, 7 problems (tolerance 1.0 ps against sign-off)
+
+The abstract LEF differed only in the order of its pins (``VDD`` and ``VSS`` first). The final
+stage now starts from the patched database itself and writes only the routed nets' wires into it,
+step by step as the router encoded them (``eco/wires.py``), so every held net keeps its wire as
+release 1.1 stored it. Carried through that code, all 66,254 routed nets of release 1.1 came back
+with the same shapes.
