@@ -349,8 +349,9 @@ metal alone can't reach them.
      - A rerouted net can pass close to a held wire. The router holds every unchanged net as fixed
        wiring and does not check corner spacing against it.
      - DRC
-     - The neighbours that the sign-off routing check finds too close are routed again with the
-       patch, and listed in ``eco/patch.toml``.
+     - The patch is routed in rounds. After the first, each round routes again only the nets of the
+       markers that the sign-off routing check found, with a small keep-out at each marker, and
+       holds every other net. The neighbours and rounds are listed in ``eco/patch.toml``.
      - routing check of the ECO's sign-off run
    * - E6
      - Read data bit 0 and the response error gain up to four levels of x1 spare gates and wires of
@@ -362,15 +363,25 @@ metal alone can't reach them.
    * - E7
      - Hold on ``tms`` into the TAP was +2.8 ps at FF, below the flow's 10 ps margin.
      - margin
-     - A spare BUFx4 drives the TAP's input buffer from the ``tms`` pin.
+     - A spare BUFx4 drives the TAP's input buffer from the ``tms`` pin. Hold on ``tms`` at FF is
+       +18.2 ps. The block's worst hold at FF is then +3.6 ps on an SRAM address path, which the
+       ECO does not touch.
      - slack check of the ECO's sign-off run
    * - E8
+     - A final database read back from the spliced DEF extracts with half the wire resistance in
+       OpenROAD, so the hand-off SPEF and Liberty of release 1.2 came out 11.7 ps optimistic in setup
+       at SS against sign-off.
+     - views
+     - The final stage writes only the routed nets' wires into the patched database, so every held
+       net keeps its release 1.1 encoding.
+     - ``make views-sdc-readback`` on the ECO's views, runs/release_1_2.rst
+   * - E9
      - The ``scan_en`` tree is a string of repair buffers up to 53 levels deep (up to 2,413 ps at
        SS), not a built tree.
      - margin
      - Open. It needs new cells, so it waits for a base-layer release.
      - runs/release_1_1.rst
-   * - E9
+   * - E10
      - Setup slack fell from +16.9 to +9.3 ps on a lane multiplier path between release 1.0 and
        release 1.1.
      - margin

@@ -6,8 +6,9 @@ Olivine-CRU is handed over as one flat hard block, ``olivine_cru``, in ASAP7. It
 macros, about 66,000 placed standard cells and 90 clusters of spare cells. Notifications and enqueue events enter on its west
 edge, releases and rate updates leave on its east edge, and the AHB-Lite slave, the TAP and the scan
 ports sit on the north edge. Run ``release_1_1`` signed it off with ``SIGNOFF PASS`` in the modes
-``func``, ``shift``, ``capture`` and ``bist`` at the SS and FF corners, and every measured figure in
-this document names the run that made it. What the block does at its ports is specified in
+``func``, ``shift``, ``capture`` and ``bist`` at the SS and FF corners, and run ``release_1_2`` signed
+off the metal-only release 1.2 made from it (section Release 1.2). Every measured figure in this
+document names the run that made it. What the block does at its ports is specified in
 *Olivine-CRU interface*, and how it works inside in *Olivine-CRU specification*.
 
 
@@ -546,7 +547,8 @@ In run ``release_1_1`` the chains hold 7,225 flops, 452 in chains 0 to 8 and 451
 runs through 183 ``clk`` flops, 40 ``tck`` flops, 16 ``clk`` flops, 92 ``hclk`` flops and 121 ``clk``
 flops, with a lockup latch at each of the four changes. The other 12 latches sit on long hops. Within
 a chain the order keeps the flops of each clock gate together, and 374 hops run between gates. The
-spare flops are on no chain.
+spare flops are on no chain. Release 1.2 puts one spare flop on chain 1, which then holds 453 flops
+and 7,226 in all (section Release 1.2).
 
 A bit applied at ``scan_in[i]`` before a rising edge appears at ``scan_out[i]`` after as many rising
 edges as the chain has flops, complemented when that number is odd. The shift simulation holds
@@ -809,7 +811,18 @@ The EVENTS bit is the spare flop ``spare_c03_r09_DFFHQNx1_0``, clocked from the 
 multiplexer of gates from its own cluster. Chain 1 now has 453 flops and the other chains 451 and
 452. Like the scan flops it gives only QN, so it inverts the shifted bit, and the chain definition
 ``olivine_cru_scan_chains.json`` of release 1.2 lists it with its parity. A spare BUFx4 now drives
-the TAP's input buffer from ``tms``, which raises the hold margin of the ``tms`` paths.
+the TAP's input buffer from ``tms``, which raises the hold margin of the ``tms`` paths at FF from
++2.8 to +18.2 ps.
+
+Views of release 1.2
+--------------------
+
+``make eco-views`` writes the hand-off views of release 1.2 into ``build/eco/views/`` from the ECO's
+database, as section Hand-off views describes for release 1.1: GDS, netlist, SPEF and the late and
+early Liberty per corner, chain definitions and the four mode SDCs. They are read back as those of
+release 1.1 are, and the shift and MBIST simulations run on them. The abstract LEF is equal to
+release 1.1's (``make eco-lef``), since the change moves no pin and adds no obstruction. The figures
+of the release run are in runs/release_1_2.rst.
 
 Hand-off views
 ==============

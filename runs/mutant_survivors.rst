@@ -150,3 +150,13 @@ equiv,rtl,macros,power,faults -j 4 -D flow=build/flow_x`` passed all five (power
 ``scripts/mbist_sim.sh`` (``MBIST SIM PASS``) and ``scripts/xprop_sim.sh`` (``XPROP PASS``) pass in
 Icarus. The layout, timing and crossing checks were not run, and neither was a full sign-off run,
 because nothing outside ``tb/`` changed.
+
+Release 1.2
+===========
+
+The sign-off run of the ECO's configuration draws its mutants from the patched copy of the RTL in
+``build/eco/src``. In run ``eco_signoff`` it caught 29 of 30 and 19 of 20 in control logic, with the
+same two survivors, 20 and 106, and 92 drawn mutants set aside by the check's rule. None of the 50
+mutants fell in the EVENTS logic, so four faults were planted in it by hand in scratch copies (set
+and clear priority swapped, no core reset, a clear on any write to EVENTS, a clear by the fabric
+reset), and the ``chains`` run of the patched testbench failed on each. Those copies are not kept.

@@ -139,3 +139,97 @@ stage now starts from the patched database itself and writes only the routed net
 step by step as the router encoded them (``eco/wires.py``), so every held net keeps its wire as
 release 1.1 stored it. Carried through that code, all 66,254 routed nets of release 1.1 came back
 with the same shapes.
+
+Release run
+===========
+
+Run ``release_1_2`` is one ``make release THREADS=8`` from a fresh clone of commit 7077316 with an
+empty build folder. It took 4,570 s (76 minutes). The flow rebuilt release 1.1, whose final DEF and
+netlist matched the hashes of run ``release_1_1``::
+
+    final.def: OK
+    final.v: OK
+
+Then two branches of seven sign-off threads ran side by side: the sign-off of release 1.1 with its
+own scripts and views, and the ECO with its build, sign-off, scripts and views. Both sign-off runs
+passed with the release bars (``runs/release_1_2/signoff_run.txt``)::
+
+    SIGNOFF PASS olivine_cru: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS olivine_cru_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The ECO's frozen check found no change in ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
+the layers V5 to M9, with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
+at 0 and ``nets_rerouted`` at 91. Its equivalence proof matched the spare flop to the RTL's
+``chain_error_seen``, and the patched testbench passed on the final netlist (gatesim, 24 of 24). Its
+mutants were 29 of 30 and 19 of 20 (survivors 20 and 106), and its coverage 98.8% of lines and 95.5%
+of branches. The ECO's final DEF and netlist equal those of the trial build byte for byte.
+
+The project's own scripts passed on both databases (``runs/release_1_2/own_scripts.txt``). On the
+ECO: shift simulation 16 of 16 with chain 1 at 453 flops, the four-state check with the new
+identifiers, MBIST clean and with the planted stuck bit, targets 26 of 26 (chains 451 to 453, 0.44%
+apart, longest hop 39.2 um), spares (``runs/release_1_2/spares_final.txt``), the mask report
+(``runs/release_1_2/masks.txt``), the hand-off views with both read-backs (0 of 2,640 Liberty figures
+optimistic by more than 0.1 ps, the mode SDCs within 1 ps of sign-off), the shift and MBIST
+simulations of the views, and the abstract LEF equal to release 1.1's.
+
+.. list-table:: Release 1.1 against release 1.2 (sign-off figures of runs ``release_1_1`` and ``release_1_2``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``release_1_1``
+     - ``release_1_2``
+   * - setup at SS, worst (``func`` and ``bist``)
+     - +9.3 ps, lane 1 ``u_rate_multiplier.sum_q[34]`` from ``multiply_bank[2]``
+     - +9.3 ps, the same path
+   * - setup at FF, worst
+     - +265.5 ps, ``u_pacer.u_output.hold_first[29]`` from ``release_ready``
+     - +265.5 ps, the same path
+   * - setup at SS, patched paths
+     -
+     - +172.8 ps into ``bridge_rdata[0]``, +408.2 ps into the new flop, +449.4 ps into ``bridge_error``
+   * - hold at SS, worst
+     - +6.6 ps, ``u_pacer.forward_word[3]/SI``
+     - +6.6 ps, the same path
+   * - hold at FF, worst
+     - +2.8 ps, ``tms`` into ``u_tap.state[11]``
+     - +3.6 ps, lane 0 SRAM ``addr_in[5]`` from ``port_pacer_row[5]`` (estimate)
+   * - hold on ``tms`` at SS and FF
+     - +21.0 and +2.8 ps
+     - +45.9 and +18.2 ps
+   * - ``clk`` mean arrival at SS, port skew figure, clock slew at TT
+     - 395.82 ps, 64.65 ps, 50.34 ps
+     - 395.83 ps, 64.66 ps, 50.34 ps
+   * - power (storm workload), IR drop VDD
+     - 65.419 mW, 1.296%
+     - 65.420 mW, 1.296%
+   * - placed cells
+     - 66,922
+     - 66,922 (0 added, removed, resized or moved)
+   * - spares used
+     -
+     - 29: NAND2x1 10, NOR2x1 8, INVx2 6, AOI21x1 3, BUFx4 1, DFFHQNx1 1
+   * - unused spares, farthest standard cell from a spare of each type
+     - 15.5 um
+     - 28.5 um (NAND2x1 and NOR2x1 near the configuration block)
+   * - scan chains
+     - 452 (chains 0 to 8) and 451 (9 to 15)
+     - chain 1 453, others unchanged
+   * - wire length
+     - 421,733 um
+     - 422,587 um, 91 nets rerouted
+   * - masks to recut
+     -
+     - M1 (148 V1 landing pads), V1, M2, V2, M3, V3, M4, V4, M5
+
+Hold at FF on the ``tms`` paths is above the flow's 10 ps margin now. The block's worst hold at FF,
++3.6 ps on an SRAM address path that rests on the SRAMs' typical-only view, and about 30 other paths
+under 10 ps, were left as they were, since each would take its own spare buffer.
+
+The layout picture ``runs/release_1_2/patch.png`` shows the patch's wires on M1 to M5 over the cell
+outlines, between the configuration block (south) and the TAP (north), and
+``runs/release_1_2/spares_map.png`` the spare clusters after the ECO. ``runs/release_1_2/patch_report.json``
+is the patch report that ``eco/patch.py`` wrote in the run.
+
+Not run or not checked: the spare cells were simulated only as part of the whole netlist, the
+mask report compares polygons but not texts, and the views were read back in OpenSTA only.

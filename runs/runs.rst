@@ -142,6 +142,61 @@ the run did not reach the stage that measures them. Area is the standard-cell ar
      - 0
      - 8,493
      - `release_1_1.rst <release_1_1.rst>`_
+   * - ``eco_route1``
+     - 2
+     - release 1.2 ECO, changed nets routed on M2 to M5 around held wiring, sign-off in part
+     - 66,922
+     - +9.3 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 13 corner-spacing markers
+     - 8,493
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - ``eco_route2`` to ``eco_route6``
+     - 2
+     - release 1.2 ECO, neighbours of the markers routed again with the patch, routing check only
+     - 66,922
+     -
+     -
+     -
+     - 0
+     - 7, 6 and a short, 4, 4, 9 markers
+     - 8,493
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - ``eco_rounds``
+     - 2
+     - release 1.2 ECO routed in rounds with keep-outs, routing check only
+     - 66,922
+     -
+     -
+     -
+     - 0
+     - 4, 1, 0 markers after rounds 0 to 2
+     - 8,493
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - ``eco_signoff``
+     - 2
+     - release 1.2 sign-off (PASS, recorded), database read from the spliced DEF
+     - 66,922
+     - +9.3 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 8,493
+     - `release_1_2.rst <release_1_2.rst>`_
+   * - ``release_1_2``
+     - 2
+     - sign-off of releases 1.1 and 1.2 (both PASS, release bars), fresh clone of 7077316
+     - 66,922
+     - +9.3 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 8,493
+     - `release_1_2.rst <release_1_2.rst>`_
 
 Records that belong to no single flow run: `mutant_survivors.rst <mutant_survivors.rst>`_ (the SRAM
 activity checks and the surviving mutants), `own_scripts_faults.rst <own_scripts_faults.rst>`_ (the

@@ -9,41 +9,52 @@ than their rates allow and recovers each rate additively as it releases. The blo
 twelve SRAM macros, has an AHB-Lite configuration port, full scan with clock gating, and March C- memory
 BIST started from an IEEE 1149.1 TAP.
 
-<img src="runs/release_1_1/routed_small.png" width="300" alt="routed layout"> <img src="runs/release_1_1/spares_map.png" width="250" alt="spare-cell clusters">
+<img src="runs/release_1_1/routed_small.png" width="300" alt="routed layout"> <img src="runs/release_1_2/patch_small.png" width="250" alt="release 1.2 patch">
 
-The pictures are the routed layout of run `release_1_1` and its spare-cell clusters (dots, with a
-15 um circle round each spare flop) between the macros. The index column is on the west, the two
-rate-bank columns and the flow table in the middle, and the pacer strip with the calendar on the east.
+The pictures are the routed layout of run `release_1_1` and the wires of the release 1.2 patch in
+the north-west, between the configuration block and the TAP (run `release_1_2`). The index column is
+on the west, the two rate-bank columns and the flow table in the middle, and the pacer strip with the
+calendar on the east.
 
-**Release 1.1** is commit 4a094e5. From a fresh clone with an empty build folder and eight flow
-threads, `make release` (run `release_1_1`) rebuilt the block to GDS and gave
-`SIGNOFF PASS olivine_cru: 30 passed` with the release bars, in all four modes (`func`, `shift`,
-`capture`, `bist`) at both corners. The project's own scripts, the spare-cell report, `make views` and
-both view read-backs followed, and the whole command took 5,502 s (92 minutes) at eight threads. `signoff/pending` is empty.
-See runs/release_1_1.rst.
+**Release 1.2** is commit 7077316, a metal-only change of release 1.1. It adds the EVENTS
+register at 0x030, whose bit 0 tells a driver of a chain error in one poll, and new identifiers
+(ID 0x0C2A_0101, IDCODE 0x2C2A_0001), all in 29 of the 1,260 spare cells and in the masks M1 to M5.
+`make release` rebuilds release 1.1 from the unchanged RTL and scripts, shows its final DEF and
+netlist equal to release 1.1's by their hashes, and applies the ECO (eco/). From a fresh clone with
+an empty build folder, run `release_1_2` gave `SIGNOFF PASS olivine_cru: 30 passed` for release 1.1
+and `SIGNOFF PASS olivine_cru_eco: 31 passed` for release 1.2, both with the release bars, in all four
+modes (`func`, `shift`, `capture`, `bist`) at both corners, and the project's own scripts passed on
+both. The whole command took 4,570 s (76 minutes) at eight threads. The ECO adds, removes, resizes and moves no cell, routes
+91 nets again and leaves every layer below M1 and above M5 as it was. `signoff/pending` is empty.
+See runs/release_1_2.rst.
 
 | release | commit | what changed | sign-off run |
 |---|---|---|---|
 | 1.0 | 2d0656b | first signed-off layout | `release_1_0` |
 | 1.1 | 4a094e5 | 90 spare-cell clusters for metal-only ECOs; stand-alone mode SDCs and non-optimistic Liberty views; `scan_en` and `test_mode` timed in capture; no hold buffers for unselected scan-flop D pins in shift; SRAM activity checks in the testbench; narrower clock leaf clusters | `release_1_1` |
+| 1.2 | 7077316 | metal-only ECO on the 1.1 base layers: EVENTS register, ID and IDCODE revision fields, a spare buffer on `tms` (hold at FF from +2.8 to +18.2 ps on that pin) | `release_1_2` |
 
-Release 1.0 stays buildable at its commit.
+Releases 1.0 and 1.1 stay buildable at their commits, and `make` at this commit rebuilds the 1.1
+database that release 1.2 is made from.
 
 What is open, each written down in the records:
 
 - The SRAMs have typical-only timing views and estimated power, so SRAM paths, power and IR drop are estimates.
 - Equivalence is proved with `scan_en` and `test_mode` at 0 only.
 - The drc deck runs on sampled windows of the die, and markers of rules that stock ASAP7 blocks break are not judged.
-- Mutants 20 and 106 survive (run `release_1_1`: 29 of 30 and 19 of 20). Both only add clock pulses behind a clock gate, which the testbench can't see without reaching inside the design. Mutant 20 is set aside by the mutant check's own rule only when its proof finishes in time (runs/mutant_survivors.rst).
-- Hold at FF is met by +2.8 ps, on `tms` into the TAP, less than the flow's 10 ps margin.
-- The spare cells were never used in an ECO, and the scan multiplexer built from a cluster's gates was not simulated.
+- Mutants 20 and 106 survive (run `release_1_1`: 29 of 30 and 19 of 20; run `release_1_2`: 30 of 30 and 19 of 20 for release 1.1, where mutant 20's proof finished and set it aside, and 29 of 30 and 19 of 20 for the patched RTL of release 1.2). Both only add clock pulses behind a clock gate, which the testbench can't see without reaching inside the design. Mutant 20 is set aside by the mutant check's own rule only when its proof finishes in time (runs/mutant_survivors.rst).
+- Hold at FF is +3.6 ps in release 1.2, on an SRAM address path of lane 0 (an estimate), and below the flow's 10 ps margin on about 30 other paths. The ECO raised only the `tms` paths above it.
+- The `scan_en` tree is a string of repair buffers up to 53 levels deep, and setup slack is +9.3 ps on a lane multiplier path. A metal-only change can't reach either (review rows E9 and E10).
+- The ECO router does not check corner spacing against held wiring, so the routing was repeated in rounds on the sign-off routing check's markers (runs/release_1_2.rst).
 - The hand-off views were read back in OpenSTA only.
 
 The integration notes for the chip team are in doc/integration.rst.
 
 ## Targets and results
 
-Sign-off figures are from run `release_1_1` (runs/signoff.csv holds the same figures, recorded from
+The table gives release 1.1, whose figures run `release_1_2` repeated exactly for the rebuilt
+database. Release 1.2 keeps every figure within 0.01 ps or 0.01 mW but hold at FF (+3.6 ps, on an
+SRAM address path, an estimate) and the ECO's own figures (runs/release_1_2.rst). Sign-off figures are from run `release_1_1` (runs/signoff.csv holds the same figures, recorded from
 run `route_spares2` of the same flow); flow figures are from that build's reports.
 
 | target | specification | measured | run, commit |
@@ -85,8 +96,8 @@ The test command is
 
 which runs the reference model's own test, `signoff run signoff/olivine_cru.toml --only
 lock,design,bench,mutants,coverage`, the flow through detailed placement, `signoff run --early` on the placed
-database, and `scripts/check_targets.py` on it. `.ci/run` installs what is missing and runs the same
-steps. `make place` builds synthesis through detailed placement into `build/flow/`, and `make gds` goes on
+database, `scripts/check_targets.py` on it, and the release 1.2 testbench on the patched copy
+(`make eco-bench`). `.ci/run` installs what is missing and runs the same steps. `make place` builds synthesis through detailed placement into `build/flow/`, and `make gds` goes on
 through the clock trees, routing, the ECO stage and fill to the GDS. `make signoff` rebuilds to the GDS,
 runs `signoff run signoff/olivine_cru.toml` with every check, then the project's own scripts on the
 final database (scan shift simulation, four-state reset simulation, MBIST from the TAP, the targets
@@ -99,6 +110,18 @@ OpenSTA against the sign-off run). `make release` does the same with the sign-of
 hand-off netlist. The flow from an empty build folder to the GDS took about 70 minutes at eight
 threads alone, and the sign-off run about 17 minutes (runs `route_lanes2c` and `route_lanes2d`).
 
+Release 1.2 is built by eco/eco.mk on top of that. `make eco-src` applies eco/release_1_2.patch to a
+copy of the RTL, model and testbench in `build/eco/src`, and `make eco-synth` synthesizes the copy for
+the equivalence proof. `make eco-gds` checks the rebuilt release 1.1 database against
+eco/release_1_1.sha256, patches it in spare cells as eco/patch.toml lists (eco/patch.py), routes the
+changed nets in rounds with every other net held (eco/route_rounds.py) and writes
+`build/eco/final.gds`. `make eco-signoff` runs `signoff run signoff/olivine_cru_eco.toml` and the
+project's own scripts on the ECO database: shift, four-state and MBIST simulations, targets, the
+spare-cell report with the spares used (`make eco-spare-report`), the mask-change report against
+release 1.1 (`make eco-masks`), the picture of the patch and the hand-off views in `build/eco/views/`.
+`make signoff` and `make release` run both releases side by side once release 1.1 is built, and then
+show the two abstract LEFs equal (`make eco-lef`).
+
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog of the block, one module per file |
@@ -106,7 +129,8 @@ threads alone, and the sign-off run about 17 minutes (runs `route_lanes2c` and `
 | model/ | the Python reference model and the vector generator |
 | constraints/ | one SDC per mode (`func`, `shift`, `capture`, `bist`) |
 | flow/ | synthesis, floorplan, scan swap, power grid, spare cells, placement, routing, ECO and view scripts |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of releases 1.1 and 1.2, the locked limits and the pending list |
+| eco/ | release 1.2: the RTL, model and testbench patch, the netlist patch in spare cells, the ECO's routing and final stage, the hashes of release 1.1 |
 | scripts/ | the project's own checks: targets, shift, four-state and MBIST simulations, feed points, spare cells, hold census, scan-enable trees, IR map, integration tables |
 | tests/ | the netlist simulation benches and the planted faults of the own scripts |
 | doc/ | specification, interface, integration notes and design review |
