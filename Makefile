@@ -14,9 +14,9 @@ include flow/flow.mk
 .PHONY: help model-test bench early targets ci signoff release power-sources spare-report
 
 help:
-	@echo "make ci        checks that CI runs: lock, design, bench, mutants, coverage, flow to detailed placement, early sign-off, targets, the release 1.2 bench"
+	@echo "make ci        checks that CI runs: lock, design, bench, mutants, coverage, flow to detailed placement, early sign-off, targets"
 	@echo "make place     synthesis through detailed placement"
-	@echo "make gds       on through the clock trees, shift-mode hold, routing, the ECO stage and fill to the GDS"
+	@echo "make gds       on through the clock trees, shift-mode hold, the scan_en tree, routing, the ECO stage and fill to the GDS"
 	@echo "make signoff   full rebuild to GDS, the sign-off run, the project's own scripts and the hand-off views"
 	@echo "make release   the same with the sign-off run's release bars"
 	@echo "make views     hand-off views: GDS, abstract LEF, late and early Liberty and SPEF per corner, netlist, stand-alone mode SDCs"
@@ -36,7 +36,7 @@ early: $(FLOW_PLACE_ODB)
 targets: $(FLOW_PLACE_ODB)
 	python3 scripts/check_targets.py --odb $(FLOW_PLACE_ODB)
 
-ci: model-test bench early targets eco-bench
+ci: model-test bench early targets
 
 # Supply feed points at the bumps, generated from the final database. The committed copy
 # in signoff/ is what sign-off reads; it must equal the one written from this build.
@@ -45,28 +45,41 @@ POWER_TOML := signoff/olivine_cru.power.toml
 power-sources: $(FLOW_BUILD)/final.odb
 	POWER_ODB=$< POWER_TOML=$(FLOW_BUILD)/power.toml POWER_COMMITTED=$(POWER_TOML) $(OPENROAD) -exit scripts/power_sources.tcl
 
-# Full rebuild to GDS, then two branches side by side: the sign-off run and the project's own
-# scripts on the final database, and the release 1.2 ECO on that database with its own sign-off
-# and scripts (eco/eco.mk). The branches take the built release 1.1 files as they are, so that
-# neither checks the flow's stamps while the other runs. A release runs both with the release
+# Full rebuild to GDS, the hand-off views, the sign-off run, then the project's own scripts on
+# the final database and the views' read-backs. The views come first because the mask report's
+# planted fault compares against their copy of the GDS. The scripts take the built files as they
+# are, so that none of them checks the flow's stamps again. A release runs with the release
 # bars, under which nothing may be open.
-BRANCH_THREADS := 7
-BASE_AS_BUILT := $(foreach file,final.odb final.def final.v final.gds,-o $(FLOW_BUILD)/$(file))
+AS_BUILT := $(foreach file,final.odb final.def final.v final.gds,-o $(FLOW_BUILD)/$(file))
+
+.PHONY: own-scripts test-pin-trees hold-census abstract-compare
 
 signoff release: $(FLOW_BUILD)/final.gds power-sources
-	$(MAKE) -j2 $(BASE_AS_BUILT) base-$@ eco-$@ THREADS=$(BRANCH_THREADS)
-	$(MAKE) eco-lef
+	$(MAKE) $(AS_BUILT) views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) $(if $(filter release,$@),--release)
+	$(MAKE) $(AS_BUILT) own-scripts
 
-.PHONY: base-signoff base-release
-
-base-signoff base-release:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW_BUILD) $(if $(filter base-release,$@),--release)
-	$(MAKE) $(BASE_AS_BUILT) shift-sim SHIFT_SIM_ODB=$(FLOW_BUILD)/final.odb
-	$(MAKE) $(BASE_AS_BUILT) xprop-sim mbist-sim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
+own-scripts:
+	$(MAKE) $(AS_BUILT) shift-sim SHIFT_SIM_ODB=$(FLOW_BUILD)/final.odb
+	$(MAKE) $(AS_BUILT) xprop-sim mbist-sim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
 	python3 scripts/check_targets.py --odb $(FLOW_BUILD)/final.odb
-	$(MAKE) $(BASE_AS_BUILT) spare-report
-	$(MAKE) $(BASE_AS_BUILT) views
-	$(MAKE) $(BASE_AS_BUILT) views-readback views-sdc-readback
+	$(MAKE) $(AS_BUILT) spare-report test-pin-trees hold-census
+	$(MAKE) $(AS_BUILT) views-readback views-sdc-readback handoff-shift-sim handoff-mbist-sim abstract-compare
+
+# scan_en and test_mode trees on sign-off's parasitics: depth, arrivals, slew and hold at SS
+# and FF, and no buffer inside the scan_en tree that the tree stage did not build
+test-pin-trees: $(FLOW_BUILD)/final.odb
+	TREE_ODB=$< TREE_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef TREE_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	  TREE_LIST=$(FLOW_BUILD)/scan_enable_tree.txt TREE_OUT=$(FLOW_BUILD)/reports/test_pin_trees.txt \
+	  $(OPENROAD) -exit scripts/test_pin_trees.tcl
+
+# Hold buffers by the class of the endpoint that they serve
+hold-census: $(FLOW_BUILD)/final.odb
+	HOLD_STAGE=final CENSUS_OUT=$(FLOW_BUILD)/reports/hold_census.txt $(OPENROAD) -exit scripts/hold_census.tcl
+
+# The abstract against release 1.2's, line by line: pins in order, outline and obstructions
+abstract-compare: $(FLOW_BUILD)/views/$(TOP).lef
+	python3 scripts/lef_compare.py abstract/release_1_2.lef $<
 
 # Spare cells of the final database, by type, area share and reach, with their map
 spare-report: $(FLOW_BUILD)/final.odb

@@ -288,7 +288,8 @@ Registers
 All registers are 32 bits. Bits that the table does not list read as 0, and writes to them are
 ignored. RC marks a counter, which any write clears, and W1C a bit that a write of 1 clears. Reset
 values are those after the fabric reset, except where the table says otherwise. The map is the same in
-every release, except that release 1.2 adds EVENTS at 0x030 and changes the value of ID.
+every release, except that release 1.0 and 1.1 have no EVENTS, and that ID has its own value in
+release 1.2 and in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +304,7 @@ every release, except that release 1.2 adds EVENTS at 0x030 and changes the valu
      - ID
      - RO
      - [31:0], fields below
-     - 0x0C2A_0100 in release 1.0 and 1.1, 0x0C2A_0101 in release 1.2
+     - 0x0C2A_0100 in release 1.0 and 1.1, 0x0C2A_0101 in release 1.2, 0x0C2A_0200 in release 2.0
    * - 0x004
      - STATUS
      - RO
@@ -360,7 +361,7 @@ every release, except that release 1.2 adds EVENTS at 0x030 and changes the valu
      - [15:0]
      - 16
    * - 0x030
-     - EVENTS, release 1.2 only
+     - EVENTS
      - W1C
      - [0] chain_error_seen
      - 0 after core reset
@@ -450,11 +451,15 @@ EVENTS register, that includes 0x030.
      - 0x0C2A, Olivine-CRU
    * - [15:8]
      - release
-     - 0x01, the major release
+     - The major release, 0x01 in release 1.0 to 1.2 and 0x02 in release 2.0
    * - [7:0]
      - revision
-     - The register map's revision within the release. It is 0x00 in release 1.0 and 1.1 and 0x01 in
-       release 1.2, so a driver that reads 0x01 or more can use EVENTS.
+     - The register map's revision within the major release, 0x00 in release 1.0, 1.1 and 2.0 and
+       0x01 in release 1.2
+
+A driver can use EVENTS when the release field reads 0x01 and the revision 0x01 or more, or when the
+release field reads 0x02 or more. Of the released values, 0x0C2A_0101 and 0x0C2A_0200 have EVENTS, and
+0x0C2A_0100 does not.
 
 STATUS reads core_ready = 1 when the sweep is done and MBIST has not locked the datapath,
 mbist_locked = 1 from the start of an MBIST run until the next core reset, and core_in_reset = 1 while
@@ -527,7 +532,8 @@ register, and EXTEST, SAMPLE and PRELOAD decode to BYPASS like every other unuse
    * - 0b0001
      - IDCODE
      - 32
-     - 0x1C2A_0001 in release 1.0 and 1.1, 0x2C2A_0001 in release 1.2, fields below
+     - 0x1C2A_0001 in release 1.0 and 1.1, 0x2C2A_0001 in release 1.2, 0x3C2A_0001 in release 2.0,
+       fields below
    * - 0b1000
      - MBIST_CTRL
      - 1
@@ -551,7 +557,8 @@ register, and EXTEST, SAMPLE and PRELOAD decode to BYPASS like every other unuse
      - Meaning
    * - [31:28]
      - version
-     - 1 in release 1.0 and 1.1, 2 in release 1.2. The tester tells the metal revision apart by it.
+     - Given per release in the table below. The tester tells release 1.2 and 2.0 apart from the
+       earlier releases by it.
    * - [27:12]
      - part
      - 0xC2A0, Olivine-CRU
@@ -561,6 +568,23 @@ register, and EXTEST, SAMPLE and PRELOAD decode to BYPASS like every other unuse
    * - [0]
      -
      - 1, as IEEE 1149.1 requires of an IDCODE
+
+.. list-table:: IDCODE versions
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Version
+     - IDCODE
+     - Release
+   * - 1
+     - 0x1C2A_0001
+     - 1.0 and 1.1
+   * - 2
+     - 0x2C2A_0001
+     - 1.2, a metal-only change of release 1.1
+   * - 3
+     - 0x3C2A_0001
+     - 2.0, a base-layer revision
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1
@@ -632,7 +656,7 @@ Where requests meet
        are full.
    * - A configuration write and a unit that reads the register
      - The unit uses the old or the new value, each whole. The order is free.
-   * - A chain error and a write of 1 to EVENTS in one core cycle (release 1.2)
+   * - A chain error and a write of 1 to EVENTS in one core cycle (release 1.2 and later)
      - The bit stays set. After a write in an earlier cycle the chain error sets the bit again, and a
        write in a later cycle clears it.
    * - An AHB access during a core reset, the sweep or an MBIST lock

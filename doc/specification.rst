@@ -52,8 +52,8 @@ Units
      - Flow table, calendar, releases, recovery, and the east release port register
    * - ``cru_config``
      - core
-     - Core half of the AHB bridge, configuration registers, event counters, the EVENTS bit of
-       release 1.2, the initialization sweep and the datapath reset
+     - Core half of the AHB bridge, configuration registers, event counters, the EVENTS bit, the
+       initialization sweep and the datapath reset
    * - ``cru_ahb_slave``
      - fabric
      - AHB-Lite front end and the fabric half of the bridge
@@ -893,7 +893,7 @@ that the core has accepted.
 The configuration registers live in ``cru_config`` in the core domain, and they are reset by the
 fabric reset synchronized into the core, not by the core reset. The factor table sits in
 ``cru_fanout`` and takes the same reset. The event counters are reset by the core reset, and so is the
-EVENTS bit of release 1.2, which follows the chain-error event. Index installs and read-backs wait for
+EVENTS bit, which follows the chain-error event. Index installs and read-backs wait for
 a cycle in which the index has no sweep write and no walk. A configuration access that has waited
 through one lookup goes ahead of the next lookup, and an install waits at most for one walk, however
 dense the notifications are. The AHB write of INDEX_CMD completes only when the index access is done.
@@ -999,6 +999,16 @@ the scan script rewires them. ``test_mode`` bypasses the reset synchronizers, so
 drives the reset pins, and it also blocks an MBIST start. The MBIST registers themselves stay on the
 chains.
 
+``scan_en`` reaches the SE pin of every scan flop and the test enable of each of the 118 clock gates.
+From release 2.0 a stage of its own after the clock trees builds its tree
+(``flow/scan_enable_tree.tcl``). It takes out the buffers that placement hung on the net, where
+repair had strung them up to 53 levels deep, and bisects the loads by position into leaves of at most
+24 loads within 40 um, then groups every 12 buffers under one above, up to a root beside the port
+buffer's net. Any delay that hold in capture needs would sit in one delay line between the port
+buffer and the root, and later repairs leave the tree alone, because the flow times ``scan_en`` without
+a hold check after that stage. ``scripts/test_pin_trees.tcl`` reports the tree's depth, arrivals,
+slew and hold at SS and FF, and fails if a buffer that the stage did not build sits inside it.
+
 In shift the tester drives ``clk``, ``hclk`` and ``tck`` from one 100 MHz source. They are timed as one
 related group, and the lockup latches protect the hops between domains.
 
@@ -1059,11 +1069,12 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b0101. It has IDCODE
 (loaded in Test-Logic-Reset), BYPASS, MBIST_CTRL and MBIST_STATUS. The IDCODE is 0x1C2A_0001 in
-release 1.0 and 1.1 and 0x2C2A_0001 in release 1.2, whose version field of 2 lets the tester tell the
-metal revision apart. The ID register on the AHB port changes with it, from 0x0C2A_0100 to
-0x0C2A_0101. There is no boundary register, and EXTEST and SAMPLE/PRELOAD decode to BYPASS like the
-other unused codes. ``tdo`` changes on the falling edge of ``tck``. The registers are given in
-*Olivine-CRU interface*, section TAP.
+release 1.0 and 1.1. Release 1.2 changed it to 0x2C2A_0001 as part of its metal-only change, and the
+version field of 2 lets the tester tell the metal revision apart. Release 2.0 carries the change in
+the RTL with IDCODE 0x3C2A_0001, version 3. The ID register on the AHB port changes with it, from
+0x0C2A_0100 to 0x0C2A_0101 in release 1.2 and 0x0C2A_0200 in release 2.0. There is no boundary
+register, and EXTEST and SAMPLE/PRELOAD decode to BYPASS like the other unused codes. ``tdo`` changes
+on the falling edge of ``tck``. The registers are given in *Olivine-CRU interface*, section TAP.
 
 
 Floorplan
@@ -1095,7 +1106,10 @@ The floorplan built from the scan-swapped netlist of run ``place_lanes2`` had a 
 The outline is fixed at RTL freeze (section RTL freeze): a die of 177.552 x 211.680 um, 37,584 um2,
 around a core of 173.232 x 207.360 um, 35,921 um2, with a margin of 2.16 um, a height 1.197 times the
 width and a starting utilization of 54.22%. ``scripts/check_targets.py`` fails on any other die, so a
-later change that would move it must first give its reason.
+later change that would move it must first give its reason. The flow therefore takes the core size
+as a setting (``CORE_SIZE_UM``) rather than from the netlist's area. Release 2.0's netlist is about
+100 um2 smaller after synthesis, which the utilization formula would have turned into a die 0.43 um
+narrower, and its starting utilization in the frozen core is 53.9%.
 
 The macros stand in columns from the south core edge. The index column holds two 84.0 um macros and
 each bank column four 42.0 um macros, 168.0 um in all, and the flow table is 166.6 um tall. The height
@@ -1468,6 +1482,11 @@ hold repair covers its tree. ``bist`` times as ``func`` does with test mode off.
 
 The last misses are repaired by a scripted ECO stage on the routed database, on the flow's own
 extraction: slew and capacitance, then setup and hold, with only the new and resized cells legalized.
+Up to release 1.2 the stage repaired only below zero, which left +9.3 ps of setup and +2.8 ps of hold
+at FF. From release 2.0 it repairs whenever setup is under 18 ps or hold under 12 ps at SS, TT or FF,
+to margins of 30 and 16 ps. Those targets are the sign-off goals of 15 and 10 ps with a little room,
+since this extraction and sign-off's agreed within 0.1 ps on release 1.1. TT is loaded in this stage
+because sign-off checks hold there too.
 The routed database keeps every net's guides, and the detailed router takes up every net that has
 guides, so the ECO removes all signal and clock wires and routes the block again on the kept guides,
 new ones for the changed nets. The check and repair run in one session (``flow/eco.tcl``) and the
@@ -1492,7 +1511,7 @@ the SLVT share of cells.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``f8d2601``, the last change to ``rtl/``. The routed runs and the
+The RTL of release 1.0 and 1.1 is frozen at commit ``f8d2601``. The routed runs and the
 sign-off reports since then have called for no RTL change: every miss that they showed lay in the
 physical flow (clock tree, power grid, port buffers, repair stages) and was worked there; what is still
 open is listed in ``signoff/pending``. The outline that the 54% starting utilization and the
@@ -1500,26 +1519,27 @@ open is listed in ``signoff/pending``. The outline that the 54% starting utiliza
 173.232 x 207.360 um (35,921 um2). A later RTL change needs a reason from a report, a review finding or
 a failing test, and must keep this outline.
 
-Release 1.2 changes the function after the freeze, as a metal-only ECO with spare cells on the base
-layers of release 1.1. It adds the EVENTS register at 0x030 with its sticky bit chain_error_seen, and
-it changes the ID register from 0x0C2A_0100 to 0x0C2A_0101 and the TAP IDCODE from 0x1C2A_0001 to
+Release 1.2 changed the function after the freeze, as a metal-only ECO with spare cells on the base
+layers of release 1.1. It added the EVENTS register at 0x030 with its sticky bit chain_error_seen, and
+it changed the ID register from 0x0C2A_0100 to 0x0C2A_0101 and the TAP IDCODE from 0x1C2A_0001 to
 0x2C2A_0001. There are two reasons. Until then a driver learned of a chain error only by reading
 CNT_CHAIN_ERRORS and comparing it with the value it read last, and it needs one register poll to learn
 of it. Software and the tester must also tell the metal revision apart from the earlier releases, and
 the two identifiers are what they read. The registers are given in *Olivine-CRU interface*, sections
 Registers and TAP.
 
-The changes to the RTL, the reference model and the testbench are one patch,
-``eco/release_1_2.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``, and the ECO
-has its own sign-off configuration, ``signoff/olivine_cru_eco.toml``, which reads that copy.
-``rtl/``, ``model/`` and ``tb/`` stay at release 1.1, so that ``make`` rebuilds the release 1.1
-database that the ECO starts from. In ``rtl/`` the patch changes only ``cru_pkg`` (ID_VALUE and
-IDCODE_VALUE) and ``cru_config``, where every other register and signal keeps its name, so that the
-equivalence proof of the ECO can match the registers of the patched netlist to those of the release
-1.1 layout by name. The new bit is a plain
-flop on ``clk`` with a synchronous core reset and no clock gate, because the layout builds it from a
-spare flop clocked from an ungated leaf. A chain error in the cycle of a clearing write takes
-priority over the write.
+Release 2.0 is a base-layer revision. It carries the release 1.2 change in the RTL, the reference
+model and the testbench, with the identifiers of the new major release, ID 0x0C2A_0200 and IDCODE
+0x3C2A_0001. The freeze is opened for this fold-in, and EVENTS behaves exactly as in release 1.2.
+
+For release 1.2 the change was kept as a patch that was applied to a copy of the release 1.1 sources,
+so that the release 1.1 database could still be rebuilt for the ECO to start from. In the RTL it
+touched only ``cru_pkg`` (ID_VALUE and IDCODE_VALUE) and ``cru_config``, where every other register
+and signal kept its name, so that the equivalence proof of the ECO could match the registers of the
+patched netlist to those of the release 1.1 layout by name. The new bit is a plain flop on ``clk``
+with a synchronous core reset and no clock gate, because the release 1.2 layout built it from a spare
+flop clocked from an ungated leaf. Release 2.0 keeps it that way. A chain error in the cycle of a
+clearing write takes priority over the write.
 
 The bench already has the twelve runs that the sign-off allows, so the new checks join existing runs.
 The ``chains`` run sets the bit with a cut walk, keeps it through a write of 0 and a fabric reset,

@@ -1,4 +1,4 @@
-# Release 1.2 database, DEF and netlist: the patched database with the wires of every routing
+# ECO database, DEF and netlist: the patched database with the wires of every routing
 # round, later rounds replacing earlier ones, so that the held nets keep their own encoding
 import json
 import os

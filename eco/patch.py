@@ -1,4 +1,4 @@
-# Release 1.2 netlist patch on the release 1.1 database, in spare cells only
+# Netlist patch in spare cells on a routed database, as the patch file lists it
 import json
 import math
 import os
@@ -321,8 +321,8 @@ with open(f"{build}/changed_nets.txt", "w") as output:
 
 # Chain definition with the new register in its hop
 definition = json.loads(json.dumps(chains))
-definition["generated_by"] = ("eco/patch.py from the release 1.1 definition of flow/scan_stitch.py, with the "
-                              "release 1.2 register in its hop; do not edit")
+definition["generated_by"] = ("eco/patch.py from the base's definition of flow/scan_stitch.py, with the "
+                              "patch's register in its hop; do not edit")
 for chain in definition["chains"]:
     if chain["name"] != chain_name:
         continue

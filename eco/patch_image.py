@@ -1,4 +1,4 @@
-# Picture of the release 1.2 patch: the changed nets' wires over the cell outlines, zoomed
+# Picture of a metal-only patch: the changed nets' wires over the cell outlines, zoomed
 # to the patch, drawn by KLayout without a display
 import os
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Routing of the patch in rounds: round 0 routes every net that the patch changed, and each
-# later round of eco/patch.toml routes its nets again on the result of the round before,
+# later round of the patch file routes its nets again on the result of the round before,
 # with every other net held. Each round's routes are spliced into the DEF of the round before.
 import os
 import re

@@ -1,8 +1,8 @@
 # Timing ECO on the routed database, with extracted parasitics at SS and FF: the check
 # and repair half of a round (flow/eco_route.tcl routes it, in a session of its own).
 #
-# A round extracts the routed database and, if anything misses, repairs slew and
-# capacitance, then setup and hold on those parasitics, legalizes only the new and
+# A round extracts the routed database and, if any slack is under its target, repairs slew
+# and capacitance, then setup and hold on those parasitics, legalizes only the new and
 # resized cells, and leaves the database for routing. The routed database keeps the
 # guides of every net, and the detailed router takes up every net that has guides: left
 # in place, the old wires collide with the new ones (the first version of this stage met
@@ -18,6 +18,8 @@
 set stage_input $::env(ECO_INPUT)
 set stage_constraints 1
 set ::clock_tree_built 1
+set scan_enable_tree_built 1
+set typical_corner 1
 source flow/load_corners.tcl
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
@@ -25,31 +27,39 @@ set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 set spef $::env(FLOW_BUILD)/10_eco_$round.spef
 
-# One extraction serves both corners, because the kit has one set of rules. Read it
+# One extraction serves every corner, because the kit has one set of rules. Read it
 # into each corner: read once, the fast corner's hold came out a few ps off.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $spef
+}
 set report_stage 10_eco_check_$round
 source flow/route_report.tcl
 
-# Timing misses at either corner, or slew and capacitance over Liberty's limits. (On the
-# first trial of this stage, rerouting took a config decode net from 312 to 341 ps of
-# slew against the 320 ps limit.)
+# Slack under its target at any corner, or slew and capacitance over Liberty's limits. The
+# targets are the sign-off goals with a little room, since this extraction and sign-off's
+# agreed within 0.1 ps in release 1.1. (Repaired only below zero, release 1.2 kept +3.6 ps
+# of hold at FF on an SRAM address pin and +9.3 ps of setup on a lane multiplier path. On the
+# first trial of this stage, rerouting took a config decode net from 312 to 341 ps of slew
+# against the 320 ps limit.)
 proc violated {} {
-  foreach corner {ss ff} {
+  set targets [dict create max $::env(ECO_SETUP_TARGET_PS) min $::env(ECO_HOLD_TARGET_PS)]
+  set found 0
+  foreach corner {ss tt ff} {
     foreach side {max min} {
-      if {[sta::worst_slack_scene [get_scenes $corner] $side] < 0} {
-        return 1
+      set slack [expr {1e12 * [sta::worst_slack_scene [get_scenes $corner] $side]}]
+      puts [format "ECO check %s %s: %.1f ps (target %s)" $corner $side $slack [dict get $targets $side]]
+      if {$slack < [dict get $targets $side]} {
+        set found 1
       }
     }
   }
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+  return [expr {$found || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
 
 if {![violated]} {
-  puts "ECO round $round: no timing, slew or capacitance violation on $stage_input, nothing to repair"
+  puts "ECO round $round: every slack on $stage_input meets its target, with no slew or capacitance violation"
   set flag [open $::env(FLOW_BUILD)/10_eco.clean w]
   puts $flag $stage_input
   close $flag
@@ -71,9 +81,9 @@ set_dont_use *_ASAP7_75t_SL
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(SETUP_TNS_PERCENT) \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(ECO_TNS_PERCENT) \
   -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # Only new and resized cells move in legalization; the others are locked around it
 set locked {}

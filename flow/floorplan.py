@@ -95,6 +95,10 @@ core_height = nearest(core_width * aspect, y_grid)
 column_height = sum(um(inst.getMaster().getHeight()) for inst in index)
 north_band = float(env["NORTH_BAND_UM"])
 core_height = max(core_height, snap(column_height + north_band, y_grid))
+
+# The outline was frozen at RTL freeze, so a later netlist keeps it whatever its area
+if env.get("CORE_SIZE_UM"):
+    core_width, core_height = (float(size) for size in env["CORE_SIZE_UM"].split())
 margin = float(env["CORE_MARGIN_UM"])
 die = odb.Rect(0, 0, to_dbu(core_width + 2 * margin), to_dbu(core_height + 2 * margin))
 core = odb.Rect(to_dbu(margin), to_dbu(margin), to_dbu(margin + core_width), to_dbu(margin + core_height))

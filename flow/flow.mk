@@ -41,9 +41,11 @@ TIELO := TIELOx1_ASAP7_75t_L L
 SYNTH_BUFFER := BUFx2_ASAP7_75t_L A Y
 LCU_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
-# Floorplan
+# Floorplan. The core is the one sized at RTL freeze from the 54% starting utilization and the
+# 1.2 aspect ratio, kept since, because the outline and pins are frozen.
 CORE_UTILIZATION := 0.54
 ASPECT_RATIO := 1.2
+CORE_SIZE_UM := 173.232 207.360
 NORTH_BAND_UM := 24
 CORE_MARGIN_UM := 2.16
 MACRO_ROW_HALO_UM := 1.08
@@ -66,7 +68,7 @@ TIMING_LIBS := $(call ss_libs,L) $(call ss_libs,R) $(call ss_libs,SL) $(MACRO_LI
 
 export TOP LANES RTL_FILES SYNTH_LIBS MACRO_LIBS FLOP_LIB DONT_USE_CELLS ICG_CELL ICG_MIN_FLOPS
 export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF TIEHI TIELO SYNTH_BUFFER LCU_MAP
-export CORE_UTILIZATION ASPECT_RATIO NORTH_BAND_UM CORE_MARGIN_UM MACRO_ROW_HALO_UM
+export CORE_UTILIZATION ASPECT_RATIO CORE_SIZE_UM NORTH_BAND_UM CORE_MARGIN_UM MACRO_ROW_HALO_UM
 export SCAN_EXCLUDE TAP_CELL TAP_DISTANCE_UM BUMP_PITCH_UM PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
 export TECH_LEF CELL_LEFS MACRO_LEFS TIMING_LIBS FLOW_SDC PLATFORM_DIR FLOW_BUILD
 export ABC_SCRIPT := flow/abc.script
@@ -106,7 +108,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
 	python3 flow/synth_report.py $(FLOW_BUILD)/synth_stat.json > $(FLOW_BUILD)/1_synth.rpt
 
 $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/1_synth.v FORCE
-	$(call write_stamp,$< flow/floorplan.py,$(CORE_UTILIZATION) $(ASPECT_RATIO) $(NORTH_BAND_UM) $(CORE_MARGIN_UM) $(MACRO_ROW_HALO_UM))
+	$(call write_stamp,$< flow/floorplan.py,$(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_SIZE_UM) $(NORTH_BAND_UM) $(CORE_MARGIN_UM) $(MACRO_ROW_HALO_UM))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 	$(call TIME_STAGE,2_floorplan) $(OPENROAD) -exit -python -log $(FLOW_BUILD)/2_floorplan.log flow/floorplan.py

@@ -1,7 +1,8 @@
 # Global route, then repair on its parasitics at SS and FF
-set stage_input 7_shift
+set stage_input 7_scan_en
 set stage_constraints 1
 set ::clock_tree_built 1
+set scan_enable_tree_built 1
 source flow/load_corners.tcl
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports

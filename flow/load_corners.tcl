@@ -5,9 +5,17 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 
-# The macros have one Liberty view, read into both corners
+# The macros have one Liberty view, read into every corner. The ECO stage adds TT, where
+# sign-off checks hold too.
 suppress_message STA 1212
-define_corners ss ff
+if {[info exists typical_corner]} {
+  define_corners ss tt ff
+  foreach lib $::env(TT_LIBS) {
+    read_liberty -corner tt $lib
+  }
+} else {
+  define_corners ss ff
+}
 foreach lib $::env(SS_LIBS) {
   read_liberty -corner ss $lib
 }
@@ -32,6 +40,12 @@ if {[info exists stage_constraints]} {
   # Capture times scan_en with a minimum input delay of 0 against the core clock. Set here
   # too, so that hold repair covers its tree to the SE pins and the clock gates' test enables.
   set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports scan_en]
+
+  # Once the scan_en tree is built, its hold is set by the tree stage's delay line, so the
+  # repairs after it leave the tree alone (flow only; sign-off times this hold in capture)
+  if {[info exists scan_enable_tree_built]} {
+    set_false_path -hold -from [get_ports scan_en]
+  }
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

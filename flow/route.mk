@@ -1,23 +1,26 @@
 # Physical flow of olivine_cru from the clock trees to GDS and the hand-off views
 
-# Corners: SS for setup and FF for hold. The macros have one Liberty view, which
-# serves both.
+# Corners: SS for setup and FF for hold, and TT in the routed ECO, where sign-off
+# checks hold too. The macros have one Liberty view, which serves every corner.
 ff_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_FF_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_FF_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_FF_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_FF_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_FF_nldm_220123.lib
+tt_libs = $(subst _FF_,_TT_,$(call ff_libs,$(1)))
 SS_LIBS := $(TIMING_LIBS)
 FF_LIBS := $(call ff_libs,L) $(call ff_libs,R) $(call ff_libs,SL) $(MACRO_LIBS)
+TT_LIBS := $(call tt_libs,L) $(call tt_libs,R) $(call tt_libs,SL) $(MACRO_LIBS)
 CLOCK_WIRE_LAYER := M5
 ROUTE_SETTINGS = $(SS_LIBS) $(FF_LIBS) $(CLOCK_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER)
 ROUTE_LOAD := flow/load_corners.tcl flow/route_report.tcl
-export SS_LIBS FF_LIBS CLOCK_WIRE_LAYER
+export SS_LIBS FF_LIBS TT_LIBS CLOCK_WIRE_LAYER
 
-.PHONY: cts shift-hold groute droute eco final gds views
+.PHONY: cts shift-hold scan-enable groute droute eco final gds views
 
 cts: $(FLOW_BUILD)/7_cts.odb
 shift-hold: $(FLOW_BUILD)/7_shift.odb
+scan-enable: $(FLOW_BUILD)/7_scan_en.odb
 groute: $(FLOW_BUILD)/8_groute.odb
 droute: $(FLOW_BUILD)/9_droute.odb
 eco: $(FLOW_BUILD)/10_eco.odb
@@ -28,7 +31,7 @@ gds: $(FLOW_BUILD)/final.gds
 CTS_BUFFER := BUFx12_ASAP7_75t_L
 CTS_CLUSTER_DIAMETER_UM := 30
 MACRO_CLOCK_PIN := clk
-SETUP_MARGIN_PS := 10
+SETUP_MARGIN_PS := 20
 SETUP_TNS_PERCENT := 10
 HOLD_MARGIN_PS := 10
 HOLD_BUFFER_PERCENT := 30
@@ -55,11 +58,33 @@ $(FLOW_BUILD)/shift.stamp: $(FLOW_BUILD)/7_cts.odb FORCE
 $(FLOW_BUILD)/7_shift.odb: $(FLOW_BUILD)/shift.stamp
 	$(call TIME_STAGE,7_shift) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_shift.log flow/shift_hold.tcl
 
+# scan_en tree: leaves of up to 24 loads within 40 um, 12 a buffer above them, and delay cells
+# at the root until scan_en has 30 ps of hold at every load at SS and FF before routing
+SCAN_ENABLE_LEAF_FANOUT := 24
+SCAN_ENABLE_LEAF_SPAN_UM := 40
+SCAN_ENABLE_FANOUT := 12
+SCAN_ENABLE_LEAF_BUFFER := BUFx4f_ASAP7_75t_R
+SCAN_ENABLE_BUFFER := BUFx8_ASAP7_75t_R
+SCAN_ENABLE_ROOT_BUFFER := BUFx12f_ASAP7_75t_R
+SCAN_ENABLE_DELAY_CELL := BUFx2_ASAP7_75t_R
+SCAN_ENABLE_DELAY_MAX := 3
+SCAN_ENABLE_HOLD_PS := 30
+SCAN_ENABLE_SETTINGS = $(SCAN_ENABLE_LEAF_FANOUT) $(SCAN_ENABLE_LEAF_SPAN_UM) $(SCAN_ENABLE_FANOUT) $(SCAN_ENABLE_LEAF_BUFFER) \
+  $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_ROOT_BUFFER) $(SCAN_ENABLE_DELAY_CELL) $(SCAN_ENABLE_DELAY_MAX) $(SCAN_ENABLE_HOLD_PS)
+export SCAN_ENABLE_LEAF_FANOUT SCAN_ENABLE_LEAF_SPAN_UM SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_BUFFER
+export SCAN_ENABLE_ROOT_BUFFER SCAN_ENABLE_DELAY_CELL SCAN_ENABLE_DELAY_MAX SCAN_ENABLE_HOLD_PS
+
+$(FLOW_BUILD)/scan_en.stamp: $(FLOW_BUILD)/7_shift.odb FORCE
+	$(call write_stamp,$< $(FLOW_SDC_INPUTS) flow/load_corners.tcl flow/scan_enable_tree.tcl,$(ROUTE_SETTINGS) $(SCAN_ENABLE_SETTINGS) $(MACRO_ROW_HALO_UM))
+
+$(FLOW_BUILD)/7_scan_en.odb: $(FLOW_BUILD)/scan_en.stamp
+	$(call TIME_STAGE,7_scan_en) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_scan_en.log flow/scan_enable_tree.tcl
+
 # Global route on M2 to M7, the power straps keeping M8 and M9
 ROUTING_ADJUSTMENT := 0.25
 export ROUTING_ADJUSTMENT
 
-$(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/7_shift.odb FORCE
+$(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/7_scan_en.odb FORCE
 	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/global_route.tcl,$(ROUTE_SETTINGS) $(ROUTING_ADJUSTMENT) $(REPAIR_SETTINGS))
 
 $(FLOW_BUILD)/8_groute.odb: $(FLOW_BUILD)/groute.stamp
@@ -76,40 +101,86 @@ $(FLOW_BUILD)/9_droute.odb: $(FLOW_BUILD)/droute.stamp
 	$(call TIME_STAGE,9_droute) $(OPENROAD) -exit -log $(FLOW_BUILD)/9_droute.log flow/detail_route.tcl
 
 # Timing ECO on extracted parasitics
+# The targets are the sign-off goals of 15 ps of setup and 10 ps of hold, with 3 and 2 ps of
+# room; a round that starts repairs every endpoint to wider margins, so that one round serves.
+# (With the 10% of endpoints that the earlier stages repair, the first try of release 2.0 would
+# have taken 8 of the 85 endpoints under the margin at SS.)
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_ROUNDS := 2
 ECO_SLEW_MARGIN_PCT := 10
-export RCX_RULES ECO_ROUNDS ECO_SLEW_MARGIN_PCT
+ECO_SETUP_TARGET_PS := 18
+ECO_HOLD_TARGET_PS := 12
+ECO_SETUP_MARGIN_PS := 30
+ECO_HOLD_MARGIN_PS := 16
+ECO_TNS_PERCENT := 100
+ECO_SETTINGS = $(ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT) $(ECO_SETUP_TARGET_PS) $(ECO_HOLD_TARGET_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_TNS_PERCENT)
+export RCX_RULES ECO_ROUNDS ECO_SLEW_MARGIN_PCT ECO_SETUP_TARGET_PS ECO_HOLD_TARGET_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_TNS_PERCENT
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/9_droute.odb FORCE
-	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/eco.tcl flow/eco_route.tcl $(RCX_RULES),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(DROUTE_END_ITERATION) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT))
+	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/eco.tcl flow/eco_route.tcl $(RCX_RULES),$(ROUTE_SETTINGS) $(TT_LIBS) $(REPAIR_SETTINGS) $(DROUTE_END_ITERATION) $(ECO_SETTINGS))
 
 # Rounds of check and repair, each routed in a session of its own, until a check finds
 # nothing to repair or ECO_ROUNDS have run; the database that passed, or the last one
 # with its misses reported, becomes 10_eco.odb.
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/eco.stamp
 	rm -f $(FLOW_BUILD)/10_eco.clean $(FLOW_BUILD)/10_eco_repair_*.odb $(FLOW_BUILD)/10_eco_route_*.odb
-	input=9_droute; \
+	input=9_droute; last=""; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  ECO_INPUT=$$input ECO_ROUND=$$round $(call TIME_STAGE,10_eco_check_$$round) \
 	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_eco_check_$$round.log flow/eco.tcl || exit 1; \
-	  [ -f $(FLOW_BUILD)/10_eco.clean ] && break; \
+	  if [ -f $(FLOW_BUILD)/10_eco.clean ]; then last=$$round; break; fi; \
 	  ECO_ROUND=$$round $(call TIME_STAGE,10_eco_route_$$round) \
 	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_eco_route_$$round.log flow/eco_route.tcl || exit 1; \
 	  input=10_eco_route_$$round; \
 	done; \
-	if [ ! -f $(FLOW_BUILD)/10_eco.clean ]; then \
+	if [ -z "$$last" ]; then \
 	  ECO_INPUT=$$input ECO_ROUND=final ECO_CHECK_ONLY=1 \
 	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_eco_check_final.log flow/eco.tcl || exit 1; \
+	  last=final; \
 	fi; \
 	cp $(FLOW_BUILD)/$$input.odb $@; \
-	if [ -f $(FLOW_BUILD)/10_eco.clean ]; then last=$$round; else last=final; fi; \
+	cp $(FLOW_BUILD)/10_eco_$$last.spef $(FLOW_BUILD)/10_eco.spef; \
 	cp $(FLOW_BUILD)/reports/10_eco_check_$$last.txt $(FLOW_BUILD)/reports/10_eco.txt
+
+# Hold ECO: every mode at every corner in a session of its own, as sign-off times them, a
+# buffer ahead of each endpoint under the target, and only the changed nets routed again.
+# The same sessions then check the routed result (reports/10_hold.txt).
+HOLD_ECO_TARGET_PS := 12
+HOLD_ECO_BUFFER := BUFx2_ASAP7_75t_R
+HOLD_MODES := func shift capture bist
+export HOLD_ECO_TARGET_PS HOLD_ECO_BUFFER
+
+.PHONY: hold-eco
+
+hold-eco: $(FLOW_BUILD)/10_hold.odb
+
+define hold_sessions
+	rm -rf $(FLOW_BUILD)/$(3); mkdir -p $(FLOW_BUILD)/$(3); \
+	sessions=""; \
+	for mode in $(HOLD_MODES); do for corner in ss tt ff; do \
+	  HOLD_INPUT=$(1) HOLD_SPEF=$(2) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_LIST=$(FLOW_BUILD)/$(3)/$${mode}_$$corner.txt \
+	    openroad -no_init -threads 1 -exit -log $(FLOW_BUILD)/$(3)/$${mode}_$$corner.log flow/hold_check.tcl \
+	    > /dev/null & sessions="$$sessions $$!"; \
+	done; done; \
+	failed=0; for session in $$sessions; do wait $$session || failed=1; done; \
+	[ $$failed -eq 0 ] || { echo "hold check: a session failed"; exit 1; }; \
+	grep -h "^hold check" $(FLOW_BUILD)/$(3)/*.log | sort > $(FLOW_BUILD)/reports/$(4)
+endef
+
+$(FLOW_BUILD)/hold.stamp: $(FLOW_BUILD)/10_eco.odb FORCE
+	$(call write_stamp,$< $(FLOW_BUILD)/10_eco.spef $(wildcard constraints/*.sdc) flow/load_corners.tcl flow/hold_check.tcl flow/hold_eco.tcl flow/hold_route.tcl,$(ROUTE_SETTINGS) $(TT_LIBS) $(HOLD_ECO_TARGET_PS) $(HOLD_ECO_BUFFER) $(HOLD_MODES) $(DROUTE_END_ITERATION))
+
+$(FLOW_BUILD)/10_hold.odb: $(FLOW_BUILD)/hold.stamp
+	$(call hold_sessions,10_eco,$(FLOW_BUILD)/10_eco.spef,hold_eco,10_hold_before.txt)
+	$(call TIME_STAGE,10_hold_eco) $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_eco.log flow/hold_eco.tcl
+	$(call TIME_STAGE,10_hold_route) $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_route.log flow/hold_route.tcl
+	$(call hold_sessions,10_hold,$(FLOW_BUILD)/10_hold.spef,hold_after,10_hold.txt)
+	cat $(FLOW_BUILD)/reports/10_hold.txt
 
 # Fill, final database, DEF and netlist. FINAL_INPUT=9_droute finishes the routed database
 # itself, for a trial GDS while the ECO stage does not complete.
 FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-FINAL_INPUT ?= 10_eco
+FINAL_INPUT ?= 10_hold
 export FILL_CELLS FINAL_INPUT
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/$(FINAL_INPUT).odb FORCE
@@ -119,6 +190,8 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
 	$(call TIME_STAGE,final) $(OPENROAD) -exit -log $(FLOW_BUILD)/final.log flow/finish.tcl
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/10_eco.spef: $(FLOW_BUILD)/10_eco.odb
 
 # GDS from the platform's layer map. The kit ships no layout for these SRAMs, so
 # they stay empty cells, which sign-off takes as black boxes by their LEF.

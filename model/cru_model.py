@@ -172,13 +172,14 @@ def enqueue_event(flow, units):
 # fanout and lanes
 
 class Block:
-    """Index, factor table and rate state, with counters, at transaction level."""
+    """Index, factor table and rate state, with counters and EVENTS, at transaction level."""
 
     def __init__(self, cfg=None):
         self.cfg = cfg or Config()
         self.index = [0] * BUCKETS
         self.counters = dict(notifications=0, no_match=0, chain_errors=0, rate_updates=0,
                              releases=0, enqueues=0, floor_hits=0)
+        self.chain_error_seen = False
         self.sweep()
 
     def sweep(self):
@@ -186,6 +187,14 @@ class Block:
         self.states = [RateState(self.cfg.init_rate, self.cfg.init_inverse, 0) for _ in range(FLOWS)]
         for name in self.counters:
             self.counters[name] = 0
+        self.chain_error_seen = False
+
+    def events(self):
+        return int(self.chain_error_seen)
+
+    def write_events(self, data):
+        if data & 1:
+            self.chain_error_seen = False
 
     def install(self, bucket, word):
         self.index[bucket] = word
@@ -214,6 +223,7 @@ class Block:
         dealt, chain_error = self.walk(key)
         self.counters["notifications"] += 1
         self.counters["chain_errors"] += int(chain_error)
+        self.chain_error_seen |= chain_error
         self.counters["no_match"] += int(not dealt)
         records = []
         for bucket, flow in dealt:

@@ -128,6 +128,33 @@ def test_walk():
     assert error and len(dealt) == 256
 
 
+def test_events():
+    block = m.Block()
+    key = m.key_of(0x0C2A, 3)
+    head = m.bucket_of(key)
+    other = (head + 7) % m.BUCKETS
+    block.install(head, m.bucket_word([20], key, next_index=other))
+    block.install(other, m.bucket_word([21], key, next_index=head))
+    assert block.events() == 0
+
+    # a cut walk sets the bit, which stays through further walks and a write of 0
+    block.notify(m.notification(0x0C2A, 3, 1, 1))
+    assert block.events() == 1 and block.counters["chain_errors"] == 1
+    block.install(other, m.bucket_word([21], key))
+    block.notify(m.notification(0x0C2A, 3, 1, 2))
+    block.write_events(0xFFFFFFFE)
+    assert block.events() == 1
+
+    # a write of 1 clears it, and so does the sweep of a core reset
+    block.write_events(1)
+    assert block.events() == 0
+    block.install(other, m.bucket_word([21], key, next_index=head))
+    block.notify(m.notification(0x0C2A, 3, 1, 3))
+    assert block.events() == 1
+    block.sweep()
+    assert block.events() == 0
+
+
 def test_records():
     block = m.Block()
     key = m.key_of(0xBEEF, 3)

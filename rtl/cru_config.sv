@@ -83,6 +83,7 @@ module cru_config #(
   localparam logic [9:0] ADDRESS_FLOOR_INVERSE = 10'd9;
   localparam logic [9:0] ADDRESS_RECOVERY_STEP = 10'd10;
   localparam logic [9:0] ADDRESS_RECOVERY_PERIOD = 10'd11;
+  localparam logic [9:0] ADDRESS_EVENTS = 10'd12;
   localparam logic [9:0] ADDRESS_FACTOR = 10'b00_0001_????;
   localparam logic [9:0] ADDRESS_INDEX_ADDR = 10'd32;
   localparam logic [9:0] ADDRESS_INDEX_DATA = 10'd33;
@@ -119,6 +120,7 @@ module cru_config #(
   logic [2:0] increment [COUNTERS];
   logic [31:0] count [COUNTERS];
   logic [2:0] floor_hits;
+  logic chain_error_seen;
   logic sweep_last;
 
   // request from the fabric side
@@ -406,6 +408,19 @@ module cru_config #(
     );
   end
 
+  // A chain error in the cycle of a clearing write wins, so that none is lost. The
+  // flop stays on the ungated clk, as in release 1.2, where the metal change built it
+  // from a spare flop on an ungated leaf.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      chain_error_seen <= 1'b0;
+    end else if (ev_chain_error) begin
+      chain_error_seen <= 1'b1;
+    end else if (written(ADDRESS_EVENTS) && copy_wdata[0]) begin
+      chain_error_seen <= 1'b0;
+    end
+  end
+
   // read data
   always_comb begin
     mapped = 1'b1;
@@ -422,6 +437,7 @@ module cru_config #(
       ADDRESS_FLOOR_INVERSE: read_value = {8'd0, cfg_floor_inverse};
       ADDRESS_RECOVERY_STEP: read_value = {8'd0, cfg_recovery_step};
       ADDRESS_RECOVERY_PERIOD: read_value = {16'd0, cfg_recovery_period};
+      ADDRESS_EVENTS: read_value = {31'd0, chain_error_seen};
       ADDRESS_FACTOR: read_value = cfg_factor_rdata;
       ADDRESS_INDEX_ADDR: read_value = {23'd0, cfg_index_addr};
       ADDRESS_INDEX_DATA: read_value = index_data[0];

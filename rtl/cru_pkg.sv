@@ -44,8 +44,8 @@ package cru_pkg;
   localparam logic [23:0] DEFAULT_RECOVERY_STEP = 24'h000200;
   localparam logic [15:0] DEFAULT_RECOVERY_PERIOD = 16'd16;
 
-  localparam logic [31:0] ID_VALUE = 32'h0C2A_0100;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1C2A_0001;
+  localparam logic [31:0] ID_VALUE = 32'h0C2A_0200;
+  localparam logic [31:0] IDCODE_VALUE = 32'h3C2A_0001;
 
   // default factor table: F = 1 - k/16, G = 1/F in Q4.12
   function automatic logic [31:0] default_factor(input int k);

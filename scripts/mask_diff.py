@@ -16,10 +16,25 @@ thread_count = int(globals().get("threads", 4))
 started = time.time()
 lines = ["Mask difference report, written by scripts/mask_diff.py", f"base {base}", f"new  {new}"]
 
+# Paths in the report
+# Reports are committed with run records, so every absolute path is cut back to the folder that
+# holds the kit's platforms/, the working folder, or the folder that holds both layouts.
+working_folder = os.getcwd()
+layout_folders = [os.path.dirname(os.path.abspath(path)) for path in (base, new)
+                  if not os.path.abspath(path).startswith(working_folder + os.sep)]
+if layout_folders:
+    layout_root = os.path.commonpath(layout_folders)
+    roots = layout_folders if layout_root == os.sep else [layout_root]
+else:
+    roots = []
+roots.append(working_folder)
+
 
 def finish(passed):
     lines.append(f"run time {time.time() - started:.0f} s")
     text = "\n".join(lines) + "\n"
+    for root in sorted(set(roots) - {os.sep}, key=len, reverse=True):
+        text = text.replace(root + os.sep, "")
     with open(report, "w") as stream:
         stream.write(text)
     print(text, end="")
@@ -40,6 +55,7 @@ elif "FLOW_HOME" in os.environ:
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
 else:
     stop("layer names: neither PLATFORM_DIR nor FLOW_HOME is set")
+roots.append(os.path.dirname(os.path.dirname(os.path.abspath(platform))))
 properties_path = os.path.join(platform, "KLayout/asap7.lyp")
 technology_path = os.path.join(platform, "KLayout/asap7.lyt")
 kit_names = {}

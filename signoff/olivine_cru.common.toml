@@ -1,5 +1,4 @@
-# Modes, port budgets, macro models, scan, power workload, crossings and allowances of
-# olivine_cru, shared by the release 1.1 configuration and the release 1.2 ECO's
+# Modes, port budgets, macro models, scan, power workload, crossings and allowances of olivine_cru
 
 # modes
 [[mode]]

@@ -41,3 +41,29 @@ build = "python3 tests/faults/power_feed_point.py signoff/olivine_cru.power.toml
 command = "env POWER_ODB=$flow/final.odb POWER_TOML=$flow/power.toml POWER_COMMITTED=signoff/olivine_cru.power.toml openroad -no_init -exit scripts/power_sources.tcl"
 says = "differs from the feed points of this build"
 needs = ["$flow/final.odb"]
+
+# mask-change report: one standard cell moved by a site in the final GDS, against the hand-off
+# copy of the same GDS, which make views writes byte for byte and the fault leaves alone
+[[fault]]
+name = "masks_moved_cell"
+build = "python3 tests/faults/gds_moved_cell.py $flow/final.gds $flow/final.gds"
+command = "klayout -zz -rd base=$flow/views/olivine_cru.gds -rd new=$flow/final.gds -rd report=$flow/reports/masks_fault.txt -r scripts/mask_diff.py"
+says = "differs in"
+needs = ["$flow/final.gds", "$flow/views/olivine_cru.gds"]
+
+# spare-cell check: an unused spare's input taken from its tie net onto a live net, with no
+# list of used spares
+[[fault]]
+name = "spares_input_live"
+build = "python3 tests/faults/spare_input_live.py $flow/final.odb $flow/final.odb"
+command = "env SPARE_START=$flow/4_spares.odb SPARE_FINAL=$flow/final.odb openroad -no_init -exit scripts/spare_frozen.tcl"
+says = "SPARES FROZEN FAIL"
+needs = ["$flow/final.odb", "$flow/4_spares.odb"]
+
+# scan_en tree: a buffer put inside the tree after the tree stage
+[[fault]]
+name = "scan_enable_extra_buffer"
+build = "python3 tests/faults/scan_enable_extra_buffer.py $flow/final.odb $flow/final.odb"
+command = "env TREE_ODB=$flow/final.odb TREE_LIST=$flow/scan_enable_tree.txt TREE_OUT=$flow/reports/test_pin_trees_fault.txt make -s flow-script SCRIPT=scripts/test_pin_trees.tcl FLOW_BUILD=$flow"
+says = "TEST PIN TREES FAIL"
+needs = ["$flow/final.odb", "$flow/scan_enable_tree.txt"]

@@ -14,3 +14,13 @@ synth = "$flow/1_synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
+
+# Margins of release 2.0 over the specification's limits: setup at SS as in release 1.0, and
+# hold room for the SRAM pins, whose typical-only view makes their figures estimates
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

@@ -6,8 +6,8 @@ module xprop_tb;
   localparam integer SWEEP_CYCLES = 2048;
   localparam integer TAIL_CYCLES = 400;
   // identifiers of release 1.1; the release 1.2 netlist is run with its own
-  parameter [31:0] IDCODE = 32'h1C2A_0001;
-  parameter [31:0] ID_VALUE = 32'h0C2A_0100;
+  parameter [31:0] IDCODE = 32'h3C2A_0001;
+  parameter [31:0] ID_VALUE = 32'h0C2A_0200;
 
   // clocks
   reg clk = 1'b0;

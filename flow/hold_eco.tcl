@@ -1,0 +1,60 @@
+# Hold ECO on the routed database: a delay buffer ahead of every endpoint that a one-corner
+# session found under the target, legalized alone, and only the changed nets' wires removed
+# for routing (flow/hold_route.tcl), so that every other net keeps its routing and its slack.
+set stage_input 10_eco
+source flow/load_corners.tcl
+set block [ord::get_db_block]
+
+set ends {}
+set files [glob -nocomplain $::env(FLOW_BUILD)/hold_eco/*_*.txt]
+if {[llength $files] != 12} { error "hold ECO: [llength $files] session lists, 12 expected" }
+foreach file $files {
+  foreach {pin slack} [read [open $file]] {
+    dict set ends $pin 1
+  }
+}
+puts "hold ECO: [dict size $ends] endpoints under $::env(HOLD_ECO_TARGET_PS) ps in some mode and corner"
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+global_route -start_incremental
+set changed {}
+set count 0
+dict for {pin _} $ends {
+  set term [get_pins $pin]
+  set net [get_nets -of_objects $term]
+  insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -load_pins $term -buffer_name hold_eco_$count \
+    -net_name hold_eco_net_$count
+  lappend changed [get_full_name $net] [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  incr count
+}
+
+# Only the new buffers move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed [lsort -unique $changed]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "hold ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] buffers added, wires of [llength $changed] nets removed"
+set list [open $::env(FLOW_BUILD)/hold_eco/changed_nets.lst w]
+puts $list [join $changed \n]
+close $list
+write_db $::env(FLOW_BUILD)/10_hold_patch.odb

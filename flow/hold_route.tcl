@@ -1,0 +1,26 @@
+# Detailed route of the hold ECO's changed nets, in a session of its own. Every other net keeps
+# its wires, and its guides are cleared, so that the router takes up only the changed nets.
+set stage_input 10_hold_patch
+source flow/load_corners.tcl
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+
+set changed [split [string trim [read [open $::env(FLOW_BUILD)/hold_eco/changed_nets.lst]]] \n]
+set keep [dict create]
+foreach name $changed {
+  dict set keep $name 1
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $keep [$net getName]] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "hold route: guides cleared on $cleared routed nets, [llength $changed] nets to route"
+detailed_route -output_drc $reports/10_hold_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+write_db $::env(FLOW_BUILD)/10_hold.odb
+
+# The routed result's extraction, for the check sessions that follow
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(FLOW_BUILD)/10_hold.spef
