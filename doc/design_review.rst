@@ -379,11 +379,99 @@ metal alone can't reach them.
      - The ``scan_en`` tree is a string of repair buffers up to 53 levels deep (up to 2,413 ps at
        SS), not a built tree.
      - margin
-     - Open. It needs new cells, so it waits for a base-layer release.
-     - runs/release_1_1.rst
+     - Closed in release 2.0 by the tree stage (row R4).
+     - ``make test-pin-trees`` in run ``release_2_0``
    * - E10
      - Setup slack fell from +16.9 to +9.3 ps on a lane multiplier path between release 1.0 and
        release 1.1.
      - margin
-     - Open. The path is inside the multiplier's logic, which a metal change can't resize.
-     - slack check of every sign-off run
+     - Closed in release 2.0 by the post-route repair to margin (row R3), with the RTL unchanged
+       (row R2).
+     - slack check of run ``release_2_0``
+
+Release 2.0
+===========
+
+Release 2.0 is a base-layer revision of release 1.2 (*Olivine-CRU specification*, section RTL
+freeze). It keeps the function, outline, pins and pin order of release 1.2 and rebuilds every layer
+to restore the timing margins that a metal change could not reach. The rows below are the changes of
+this release and the findings from reading release 1.2, each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The EVENTS register and the identifiers of release 1.2 lived in a patch to a copy of the
+       RTL, so the mainline built release 1.1.
+     - function
+     - The patch is folded into the RTL, model, testbench and documents. ID is 0x0C2A_0200 and
+       IDCODE 0x3C2A_0001 (version 3). The ECO bench left CI with the patch.
+     - ``+test=chains`` and ``+test=ahb``, mutants and coverage of run ``release_2_0``
+   * - R2
+     - Finding 3 (E10): setup was +9.3 ps on lane 1's ``u_rate_multiplier.sum_q[34]`` from
+       ``multiply_bank[2]``. The path report (runs/release_2_0.rst) shows 91 ps of adverse skew
+       between the multiply stage's gated clock and the carry-save register's, and only +36.6 ps
+       in the multiplier's second stage, so moving a carry-save level into it would move the miss.
+     - margin
+     - No RTL change. The cause is the clock skew between gated branches and a post-route repair
+       that stopped at zero (row R3).
+     - ``scripts/multiplier_paths.tcl`` on releases 1.2 and 2.0
+   * - R3
+     - The post-route ECO stage repaired only below zero, and only 10% of the endpoints under its
+       margin.
+     - margin
+     - It repairs whenever setup is under 18 ps or hold under 12 ps at SS, TT or FF, every endpoint,
+       to 30 and 16 ps.
+     - slack and goals checks of run ``release_2_0``
+   * - R4
+     - Finding 2 (E9): the ``scan_en`` tree was 53 levels deep and reached loads 2,415 ps after
+       the port at SS.
+     - margin
+     - A stage of its own builds a tree clustered on the placement, 5 levels with the port
+       buffer, and later repairs leave it alone. Hold in capture needs no delay line.
+     - ``make test-pin-trees`` (depth, membership, hold) in run ``release_2_0``
+   * - R5
+     - Finding 1: hold at FF was +3.6 ps on an SRAM address pin and about 30 paths were under the
+       flow's margin. With the repair to margin, the flow still read the input ports' hold paths
+       8 ps better than sign-off, because the port budgets' reference register is chosen over all
+       loaded corners and sign-off loads one.
+     - margin
+     - A hold ECO stage times every mode at every corner in a session of its own, as sign-off
+       does, buffers each endpoint under 12 ps and routes only the changed nets.
+     - ``reports/10_hold.txt`` and the goals check of run ``release_2_0``
+   * - R6
+     - The outline came from the netlist's area, so release 2.0's smaller netlist gave a die
+       0.43 um narrower and failed the frozen outline in the targets script.
+     - floorplan
+     - The flow takes the core size frozen at RTL freeze as a setting.
+     - ``scripts/check_targets.py``, die-area goal
+   * - R7
+     - Finding 4: after the ECO the farthest cell from an unused NAND2 or NOR2 spare was 28.5 um.
+     - ECO
+     - A fresh set of spares on the same grid, none used.
+     - ``make spare-report`` in run ``release_2_0``
+   * - R8
+     - Finding 5: the mask report of release 1.2 named the kit's layer files by their install
+       path.
+     - record
+     - ``scripts/mask_diff.py`` names files relative to the kit, and the release 1.2 excerpt was
+       written again with it.
+     - runs/release_1_2/masks.txt
+   * - R9
+     - The abstract must stay a drop-in replacement for release 1.2's.
+     - integration
+     - Release 1.2's abstract is kept in abstract/ and compared line by line.
+     - ``make abstract-compare`` in run ``release_2_0``
+   * - R10
+     - The metal-ECO scripts must stay usable on the new database.
+     - ECO
+     - They stay on main, and the mask report's and spare check's planted faults run on the 2.0
+       database.
+     - faults check of run ``release_2_0``
+

@@ -760,6 +760,51 @@ and the largest distance from any standard cell to the nearest spare of each typ
 map (``build/flow/reports/spares_final.txt`` and ``spares_map.png``). The figures of the release run
 are in runs/release_1_1.rst.
 
+Release 2.0
+===========
+
+Release 2.0 is a base-layer revision of release 1.2. Its function is that of release 1.2, with the
+EVENTS register at 0x030, and only the identifiers change. Every layer is new: the cells are placed
+and routed again, with a ``scan_en`` buffer tree built in a stage of its own, a fresh set of spare
+cells and timing repaired to the margins below. The outline, the pins, their order and the abstract
+are those of release 1.2, so a top that holds release 1.2 takes release 2.0 by swapping the GDS, the
+netlist, the chain definitions and the timing views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Identifier
+     - Releases 1.0 and 1.1
+     - Release 1.2
+     - Release 2.0
+   * - AHB ID register (0x000)
+     - 0x0C2A_0100
+     - 0x0C2A_0101
+     - 0x0C2A_0200
+   * - TAP IDCODE
+     - 0x1C2A_0001
+     - 0x2C2A_0001
+     - 0x3C2A_0001 (version field 3)
+
+A driver can use EVENTS when ID reads 0x0C2A_0101 or 0x0C2A_0200 (*Olivine-CRU interface*,
+section Registers). The tester's table of IDCODE versions is in the same document, section TAP.
+
+What changed for the integrator:
+
+* The abstract LEF is equal to release 1.2's, line by line (``make abstract-compare`` against
+  abstract/release_1_2.lef): pins, pin order, outline and obstructions.
+* The Liberty views, the SPEF and the mode SDCs are written from the new database as section
+  Hand-off views describes, one corner a session. The block's timing at its ports moves by a few
+  picoseconds, so a top should read the new views rather than keep release 1.2's.
+* The chain definition file is new. The chains keep their count and their scan ports, and
+  lengths of 451 and 452 flops, but the order within each chain follows the new placement, and the
+  EVENTS flop is now an ordinary scan flop of the chains.
+* ``scan_en`` reaches its 7,344 loads through a tree of four buffer levels below the port buffer,
+  so the tester sees one short, balanced path from the pin (runs/release_2_0.rst gives the
+  arrivals).
+* The spare cells are a fresh set on release 1.2's grid, none used.
+
 Release 1.2
 ===========
 

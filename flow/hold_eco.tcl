@@ -1,19 +1,21 @@
 # Hold ECO on the routed database: a delay buffer ahead of every endpoint that a one-corner
 # session found under the target, legalized alone, and only the changed nets' wires removed
 # for routing (flow/hold_route.tcl), so that every other net keeps its routing and its slack.
-set stage_input 10_eco
+# HOLD_INPUT names the database, HOLD_PASS the pass, whose session lists are in hold_<pass>/.
+set stage_input $::env(HOLD_INPUT)
+set pass $::env(HOLD_PASS)
 source flow/load_corners.tcl
 set block [ord::get_db_block]
 
 set ends {}
-set files [glob -nocomplain $::env(FLOW_BUILD)/hold_eco/*_*.txt]
+set files [glob -nocomplain $::env(FLOW_BUILD)/hold_$pass/*_*.txt]
 if {[llength $files] != 12} { error "hold ECO: [llength $files] session lists, 12 expected" }
 foreach file $files {
   foreach {pin slack} [read [open $file]] {
     dict set ends $pin 1
   }
 }
-puts "hold ECO: [dict size $ends] endpoints under $::env(HOLD_ECO_TARGET_PS) ps in some mode and corner"
+puts "hold ECO pass $pass: [dict size $ends] endpoints under $::env(HOLD_ECO_TARGET_PS) ps in some mode and corner"
 
 set before {}
 foreach inst [$block getInsts] {
@@ -25,8 +27,8 @@ set count 0
 dict for {pin _} $ends {
   set term [get_pins $pin]
   set net [get_nets -of_objects $term]
-  insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -load_pins $term -buffer_name hold_eco_$count \
-    -net_name hold_eco_net_$count
+  insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -load_pins $term -buffer_name hold_eco_${pass}_$count \
+    -net_name hold_eco_net_${pass}_$count
   lappend changed [get_full_name $net] [get_full_name [get_nets -of_objects [get_pins $pin]]]
   incr count
 }
@@ -54,7 +56,7 @@ foreach name $changed {
 }
 global_route -end_incremental
 puts "hold ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] buffers added, wires of [llength $changed] nets removed"
-set list [open $::env(FLOW_BUILD)/hold_eco/changed_nets.lst w]
+set list [open $::env(FLOW_BUILD)/hold_$pass/changed_nets.lst w]
 puts $list [join $changed \n]
 close $list
-write_db $::env(FLOW_BUILD)/10_hold_patch.odb
+write_db $::env(FLOW_BUILD)/10_hold_patch_$pass.odb

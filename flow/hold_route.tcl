@@ -1,11 +1,12 @@
 # Detailed route of the hold ECO's changed nets, in a session of its own. Every other net keeps
 # its wires, and its guides are cleared, so that the router takes up only the changed nets.
-set stage_input 10_hold_patch
+set pass $::env(HOLD_PASS)
+set stage_input 10_hold_patch_$pass
 source flow/load_corners.tcl
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 
-set changed [split [string trim [read [open $::env(FLOW_BUILD)/hold_eco/changed_nets.lst]]] \n]
+set changed [split [string trim [read [open $::env(FLOW_BUILD)/hold_$pass/changed_nets.lst]]] \n]
 set keep [dict create]
 foreach name $changed {
   dict set keep $name 1
@@ -18,9 +19,9 @@ foreach net [$block getNets] {
   }
 }
 puts "hold route: guides cleared on $cleared routed nets, [llength $changed] nets to route"
-detailed_route -output_drc $reports/10_hold_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-write_db $::env(FLOW_BUILD)/10_hold.odb
+detailed_route -output_drc $reports/10_hold_drc_$pass.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+write_db $::env(FLOW_BUILD)/10_hold_$pass.odb
 
 # The routed result's extraction, for the check sessions that follow
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_BUILD)/10_hold.spef
+write_spef $::env(FLOW_BUILD)/10_hold_$pass.spef

@@ -143,10 +143,13 @@ $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/eco.stamp
 	cp $(FLOW_BUILD)/reports/10_eco_check_$$last.txt $(FLOW_BUILD)/reports/10_eco.txt
 
 # Hold ECO: every mode at every corner in a session of its own, as sign-off times them, a
-# buffer ahead of each endpoint under the target, and only the changed nets routed again.
-# The same sessions then check the routed result (reports/10_hold.txt).
+# buffer ahead of each endpoint under the target, and only the changed nets routed again, in
+# passes until the sessions find no endpoint under the target (reports/10_hold.txt). A second
+# pass is there because a buffer can sharpen the slew at its load and raise the hold time: in
+# the first trial one SI pin went from +9.8 to +8.0 ps with a buffer ahead of it.
 HOLD_ECO_TARGET_PS := 12
 HOLD_ECO_BUFFER := BUFx2_ASAP7_75t_R
+HOLD_ECO_PASSES := 3
 HOLD_MODES := func shift capture bist
 export HOLD_ECO_TARGET_PS HOLD_ECO_BUFFER
 
@@ -168,13 +171,26 @@ define hold_sessions
 endef
 
 $(FLOW_BUILD)/hold.stamp: $(FLOW_BUILD)/10_eco.odb FORCE
-	$(call write_stamp,$< $(FLOW_BUILD)/10_eco.spef $(wildcard constraints/*.sdc) flow/load_corners.tcl flow/hold_check.tcl flow/hold_eco.tcl flow/hold_route.tcl,$(ROUTE_SETTINGS) $(TT_LIBS) $(HOLD_ECO_TARGET_PS) $(HOLD_ECO_BUFFER) $(HOLD_MODES) $(DROUTE_END_ITERATION))
+	$(call write_stamp,$< $(FLOW_BUILD)/10_eco.spef $(wildcard constraints/*.sdc) flow/load_corners.tcl flow/hold_check.tcl flow/hold_eco.tcl flow/hold_route.tcl,$(ROUTE_SETTINGS) $(TT_LIBS) $(HOLD_ECO_TARGET_PS) $(HOLD_ECO_BUFFER) $(HOLD_ECO_PASSES) $(HOLD_MODES) $(DROUTE_END_ITERATION))
 
 $(FLOW_BUILD)/10_hold.odb: $(FLOW_BUILD)/hold.stamp
-	$(call hold_sessions,10_eco,$(FLOW_BUILD)/10_eco.spef,hold_eco,10_hold_before.txt)
-	$(call TIME_STAGE,10_hold_eco) $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_eco.log flow/hold_eco.tcl
-	$(call TIME_STAGE,10_hold_route) $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_route.log flow/hold_route.tcl
-	$(call hold_sessions,10_hold,$(FLOW_BUILD)/10_hold.spef,hold_after,10_hold.txt)
+	rm -f $(FLOW_BUILD)/10_hold_*.odb $(FLOW_BUILD)/10_hold_*.spef
+	input=10_eco; spef=$(FLOW_BUILD)/10_eco.spef; clean=0; \
+	for pass in $$(seq 1 $(HOLD_ECO_PASSES)); do \
+	  $(call hold_sessions,$$input,$$spef,hold_$$pass,10_hold_check_$$pass.txt); \
+	  if [ -z "$$(cat $(FLOW_BUILD)/hold_$$pass/*_*.txt)" ]; then clean=1; break; fi; \
+	  HOLD_INPUT=$$input HOLD_PASS=$$pass $(call TIME_STAGE,10_hold_eco_$$pass) \
+	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_eco_$$pass.log flow/hold_eco.tcl || exit 1; \
+	  HOLD_PASS=$$pass $(call TIME_STAGE,10_hold_route_$$pass) \
+	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_route_$$pass.log flow/hold_route.tcl || exit 1; \
+	  input=10_hold_$$pass; spef=$(FLOW_BUILD)/10_hold_$$pass.spef; \
+	done; \
+	if [ $$clean -eq 0 ]; then \
+	  $(call hold_sessions,$$input,$$spef,hold_final,10_hold_check_final.txt); \
+	  last=final; \
+	else last=$$pass; fi; \
+	cp $(FLOW_BUILD)/$$input.odb $@; \
+	cp $(FLOW_BUILD)/reports/10_hold_check_$$last.txt $(FLOW_BUILD)/reports/10_hold.txt; \
 	cat $(FLOW_BUILD)/reports/10_hold.txt
 
 # Fill, final database, DEF and netlist. FINAL_INPUT=9_droute finishes the routed database
