@@ -21,7 +21,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-global_route -start_incremental
 set changed {}
 set count 0
 dict for {pin _} $ends {
@@ -54,7 +53,12 @@ foreach name $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+# Guides for every net, from a global route of its own: the incremental one made none for three
+# nets of the second pass in the first trial, which the router then left open. The routing
+# session keeps only the changed nets' guides.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+pin_access
+global_route -allow_congestion
 puts "hold ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] buffers added, wires of [llength $changed] nets removed"
 set list [open $::env(FLOW_BUILD)/hold_$pass/changed_nets.lst w]
 puts $list [join $changed \n]
