@@ -197,6 +197,50 @@ the run did not reach the stage that measures them. Area is the standard-cell ar
      - 0
      - 8,493
      - `release_1_2.rst <release_1_2.rst>`_
+   * - ``release_2_0_outline``
+     - 2
+     - detailed placement, stopped: the targets script failed the frozen outline (die 0.43 um narrower from the smaller netlist)
+     - 60,340
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release_2_0.rst <release_2_0.rst>`_
+   * - ``release_2_0_signoff1``
+     - 2
+     - sign-off before the hold stage: FAIL on the hold goal only (+6.7 ps at FF, input-port paths), recorded into runs/signoff.csv
+     - 68,777
+     - +23.3 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 8,506
+     - `release_2_0.rst <release_2_0.rst>`_
+   * - ``release_2_0_hold1``
+     - 2
+     - hold stage with incremental global route: sign-off FAIL on lvs and parasitics (3 nets of the second pass open)
+     - 68,849
+     - +24.0
+     -
+     - +12.1 (flow)
+     - 0
+     - 0
+     -
+     - `release_2_0.rst <release_2_0.rst>`_
+   * - ``release_2_0``
+     - 2
+     - release sign-off (PASS, release bars), development build of 790abcf
+     - 68,849
+     - +24.0 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 8,511
+     - `release_2_0.rst <release_2_0.rst>`_
 
 Records that belong to no single flow run: `mutant_survivors.rst <mutant_survivors.rst>`_ (the SRAM
 activity checks and the surviving mutants), `own_scripts_faults.rst <own_scripts_faults.rst>`_ (the

@@ -1,0 +1,178 @@
+=====================================================
+Release 2.0: a base-layer revision for timing margin
+=====================================================
+
+Release 2.0 carries the function of release 1.2 in the RTL (EVENTS at 0x030, ID 0x0C2A_0200,
+IDCODE 0x3C2A_0001) and rebuilds every layer on the same outline, pins and pin order. It closes
+the three items that the metal change of release 1.2 could not reach: the ``scan_en`` string of
+53 repair buffers, setup of +9.3 ps on a lane multiplier path, and hold of +3.6 ps at FF on an SRAM
+address pin. Its own sign-off configuration now asks for 15 ps of setup and 10 ps of hold as goals.
+
+The run ``release_2_0`` is ``make release THREADS=8`` in the development build of commit
+790abcf (stages rebuilt by their content stamps), not a fresh clone; see What was not run.
+
+Setup: the multiplier path
+==========================
+
+``scripts/multiplier_paths.tcl`` on release 1.2 with sign-off's SS parasitics
+(release_2_0/multiplier_paths_release_1_2.txt) gives the worst path from lane 1's
+``multiply_bank[2]`` to ``u_rate_multiplier.sum_q[34]`` at +9.3 ps. Its data path is 972 ps: 64 ps
+clock to output, 84 ps fanning the bank select out to 49 loads, 150 ps through the bank select's
+AND-OR, 108 ps fanning the operand out to the partial products, and 567 ps through the AND array
+and six carry-save levels. The launching register is clocked 91 ps after the capturing one (444
+against 353 ps): it sits behind the multiply stage's clock gate, under a delay buffer of the tree
+and three levels of the gate's own subtree, while the carry-save register's gate has two.
+
+The second stage, from ``sum_q`` and ``carry_q`` through the final add and the floor clamp into the
+rate banks' write data, has +36.6 ps at its worst. One carry-save level is two XOR2 levels, about
+100 ps, so moving it into the second stage would move the miss there. The RTL therefore stays as it
+is. The flow had repaired setup to 10 ps on estimated parasitics and, after routing, only below
+zero. Release 2.0 repairs to 20 ps at the clock trees and global route, and the post-route ECO stage
+repairs every endpoint to 30 ps whenever setup is under 18 ps.
+
+.. list-table:: Post-route ECO stage (flow extraction, SS, TT and FF loaded)
+   :header-rows: 1
+
+   * - Check
+     - Setup SS (ps)
+     - Hold SS / TT / FF (ps)
+     - Action
+   * - after detailed route
+     - -21.2
+     - +1.6 / +8.0 / +3.0
+     - repair 85 endpoints (the first try repaired 8, the 10% of the earlier stages, and was stopped)
+   * - after round 1, routed again
+     - +9.2
+     - +26.9 / +21.1 / +13.3
+     - repair 111 endpoints
+   * - after round 2, routed again
+     - +23.3
+     - +23.3 / +20.8 / +14.8
+     - none
+
+The worst path after detailed route was ``u_config.sweep_active`` into the rate banks' write
+data, where an x1 gate drove 18 fF of routed wire. The worst after the first round was lane 0's
+``queue_count[0]`` into an entry's ``shifted_payload``, launched from the ungated register tree
+about 100 ps after the capturing gate's branch.
+
+Hold
+====
+
+The first sign-off of this layout (before the hold stage) read hold at +6.7 ps at FF, +7.0 ps at
+SS and +9.8 ps at TT, where the flow's own check had read +14.8, +23.3 and +20.8 ps. Every path
+under 10 ps began at an input port (``quench_data``, ``enqueue_data``, ``scan_in``). The port
+budgets count from the register nearest the clock's mean arrival (``at_mean_arrival``). Sign-off
+loads one corner a session and picks that register for the corner; the ECO stage loads SS, TT and
+FF together and picks the register nearest the mean over all three, whose FF arrival was 8.3 ps
+later (213.8 against 205.5 ps). A one-corner session of the flow on the same database reproduced
+sign-off's +6.70 ps exactly.
+
+The hold ECO stage (``flow/hold_check.tcl``, ``flow/hold_eco.tcl``, ``flow/hold_route.tcl``)
+therefore times every mode at every corner in a session of its own, puts a BUFx2 ahead of each
+endpoint under 12 ps, and routes only the changed nets, with every other net's wires and slack
+left as they are. A buffer can sharpen the slew at its load and raise the hold time: one SI pin went
+from +9.8 to +8.0 ps with a buffer, so the stage runs in passes.
+
+The first pass buffered 56 endpoints and the second 16; the third pass's sessions found none
+under 12 ps (reports/10_hold.txt): hold +12.01 ps at FF, +23.40 ps at SS and +17.94 ps at TT, setup
++24.01 ps at SS. The router met 41 and 24 markers in its first iteration of each pass and none at
+the end. The stage adds 72 buffers, and every other net keeps its wires.
+
+Before and after
+================
+
+.. list-table:: Release 1.2 (run release_1_2) against release 2.0 (run release_2_0)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - Setup slack at SS, worst mode (sign-off)
+     - +9.3 ps
+     - +24.0 ps
+   * - Worst lane-multiplier path (stage 1, scripts/multiplier_paths.tcl)
+     - +9.3 ps
+     - +26.2 ps
+   * - Hold slack at SS / TT / FF, worst mode (sign-off)
+     - +6.6 / +6.0 / +3.6 ps
+     - +23.4 / +17.9 / +12.0 ps
+   * - Hold buffers (flow's count after the ECO stage)
+     - 2,719
+     - 5,315, and 72 of the hold stage
+   * - scan_en buffer levels, buffers
+     - 4 to 53, 594
+     - 5, 614 (port buffer, root, 8, 64 and 540)
+   * - scan_en arrival after the port at SS, earliest to latest
+     - 139.9 to 2,415.4 ps
+     - 424.0 to 515.8 ps
+   * - scan_en arrival after the port at FF, earliest to latest
+     - 70.7 to 1,373.9 ps
+     - 221.6 to 289.7 ps
+   * - scan_en worst slew SS / FF, worst hold slack SS / FF
+     - 114.1 / 113.8 ps, +74.9 / +26.1 ps
+     - 96.5 / 52.6 ps, +250.7 / +132.7 ps
+   * - Clock latency, skew, port skew (sign-off, SS)
+     - 395.8, 117.3, 64.7 ps
+     - 386.0, 114.9, 57.6 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 50.3 ps
+     - 41.9 ps
+   * - Power, IR drop (VDD)
+     - 65.42 mW, 1.296%
+     - 65.32 mW, 1.301%
+   * - Placed cells, cell area
+     - 66,922, 8,493 um2
+     - 68,849, 8,511 um2
+   * - SLVT share (targets script)
+     - 8.2%
+     - 6.1% (4,153 of 67,587)
+   * - Wire length
+     - 422,587 um
+     - 419,929 um
+   * - Spares
+     - 29 of 1,260 used, farthest cell 28.5 um from a NAND2 or NOR2
+     - 0 of 1,260 used, 1.83% of the area, every type within 16.1 um
+   * - Chains
+     - 451 to 453 flops, 16 lockups
+     - 451 and 452 flops, longest hop 35.0 um, 20 lockups
+
+Sign-off figures are from each run's report; the release 1.2 column is the ECO's sign-off of run
+release_1_2. The scan_en figures are scripts/test_pin_trees.tcl on sign-off's
+parasitics (release 1.2: the same script on that run's database).
+
+The ``scan_en`` tree
+====================
+
+flow/scan_enable_tree.tcl removed the 591 buffers that placement had strung on the net and
+bisected the 7,344 loads (7,226 SE pins of scan flops and 118 of clock gates) into 540 leaves of up
+to 24 loads within 40 um, then 64 and 8 buffers of up to 12 loads each, and a root. Hold in
+capture had 162 ps of room at FF before routing, so no delay cell went in. The tree's cells are
+listed in the build (scan_enable_tree.txt), and make test-pin-trees found every buffer of
+the routed tree in that list, so no later repair put one inside it. The picture
+(release_2_0/scan_enable_tree.png) is drawn by scripts/scan_enable_map.py and
+scripts/scan_enable_image.py; release_2_0/scan_enable_tree_release_1_2.png is release 1.2's
+string for comparison.
+
+What failed on the way
+======================
+
+* The first try of the flow kept the die sized from the netlist's area, which release 2.0's
+  smaller netlist made 0.43 um narrower. The targets script failed ``outline/frozen`` on the placed
+  database, and the run was stopped. The core size is now a setting.
+* The ECO stage first repaired 10% of the endpoints under its margin; it was stopped and the
+  stage repairs every endpoint.
+* The first hold ECO routed its changed nets with guides from an incremental global route, which
+  made none for three nets of the second pass. Sign-off's lvs found them open and the parasitics
+  check unextracted. The stage now takes guides from a global route of its own and fails if a
+  changed net has no guides or no wire.
+
+What was not run
+================
+
+* make release ran in the development build, whose stages were rebuilt by their content stamps
+  as the scripts changed; a fresh-clone make release of this commit was not run to its end. One
+  started on an earlier commit was stopped when the hold stage was found to leave three nets open.
+* The hold stage's faults: its own failure on a changed net without guides or wire has not been
+  seen on a bad input.
+* The hold census by endpoint class and the views' read-backs are in own_scripts.txt as far as the
+  run had reached when this record was written.
