@@ -96,9 +96,10 @@ Before and after
    * - Hold slack at SS / TT / FF, worst mode (sign-off)
      - +6.6 / +6.0 / +3.6 ps
      - +23.4 / +17.9 / +12.0 ps
-   * - Hold buffers (flow's count after the ECO stage)
-     - 2,719
-     - 5,315, and 72 of the hold stage
+   * - Hold buffers in the final database, by the endpoint class that each chain feeds
+       (``make hold-census``)
+     - 2,719: scan_in 464, flop_d 255, sram 136, logic 1,748, mixed 116
+     - 5,387: scan_in 2,961, flop_d 235, sram 178, logic 1,830, mixed 179, lockup 3
    * - scan_en buffer levels, buffers
      - 4 to 53, 594
      - 5, 614 (port buffer, root, 8, 64 and 540)
@@ -152,6 +153,11 @@ the routed tree in that list, so no later repair put one inside it. The picture
 (release_2_0/scan_enable_tree.png) is drawn by scripts/scan_enable_map.py and
 scripts/scan_enable_image.py; release_2_0/scan_enable_tree_release_1_2.png is release 1.2's
 string for comparison.
+
+The hold buffers doubled, almost all of them on scan hops (SI pins), which the post-route stage
+now repairs to 16 ps at TT and FF as well. A hop is one clock-to-output delay, so every hop from an
+early into a late gated subtree needs buffers once the margin rises. They cost 18 um2 of cell area
+net, since the same stage's setup repair resized other cells, and no setup path.
 
 What failed on the way
 ======================
