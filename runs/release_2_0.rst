@@ -156,8 +156,8 @@ string for comparison.
 
 The hold buffers doubled, almost all of them on scan hops (SI pins), which the post-route stage
 now repairs to 16 ps at TT and FF as well. A hop is one clock-to-output delay, so every hop from an
-early into a late gated subtree needs buffers once the margin rises. They cost 18 um2 of cell area
-net, since the same stage's setup repair resized other cells, and no setup path.
+early into a late gated subtree needs buffers once the margin rises. Sign-off's cell area is
+nevertheless only 18 um2 above release 1.2's; where the difference went was not traced.
 
 What failed on the way
 ======================
