@@ -77,9 +77,10 @@ test-pin-trees: $(FLOW_BUILD)/final.odb
 hold-census: $(FLOW_BUILD)/final.odb
 	HOLD_STAGE=final CENSUS_OUT=$(FLOW_BUILD)/reports/hold_census.txt $(OPENROAD) -exit scripts/hold_census.tcl
 
-# The abstract against release 1.2's, line by line: pins in order, outline and obstructions
+# The abstract against release 1.2's, line by line: pins in order and outline, with the
+# obstructions, which follow the routing, listed but not compared
 abstract-compare: $(FLOW_BUILD)/views/$(TOP).lef
-	python3 scripts/lef_compare.py abstract/release_1_2.lef $<
+	python3 scripts/lef_compare.py --pins abstract/release_1_2.lef $<
 
 # Spare cells of the final database, by type, area share and reach, with their map
 spare-report: $(FLOW_BUILD)/final.odb

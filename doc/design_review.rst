@@ -466,7 +466,9 @@ this release and the findings from reading release 1.2, each with the test or ru
    * - R9
      - The abstract must stay a drop-in replacement for release 1.2's.
      - integration
-     - Release 1.2's abstract is kept in abstract/ and compared line by line.
+     - Release 1.2's abstract is kept in abstract/ and compared line by line, pins, pin order and
+       outline. The obstructions follow the routing and are listed, not compared: on 15 layers they
+       begin 0.132 um higher in release 2.0.
      - ``make abstract-compare`` in run ``release_2_0``
    * - R10
      - The metal-ECO scripts must stay usable on the new database.

@@ -792,8 +792,10 @@ section Registers). The tester's table of IDCODE versions is in the same documen
 
 What changed for the integrator:
 
-* The abstract LEF is equal to release 1.2's, line by line (``make abstract-compare`` against
-  abstract/release_1_2.lef): pins, pin order, outline and obstructions.
+* The abstract LEF has release 1.2's pins, pin order and outline, line by line (``make
+  abstract-compare`` against abstract/release_1_2.lef). Its obstructions follow the new routing:
+  on 15 layers they begin at y = 2.137 um instead of 2.005 um, inside the die's 2.16 um margin, and
+  are otherwise the same.
 * The Liberty views, the SPEF and the mode SDCs are written from the new database as section
   Hand-off views describes, one corner a session. The block's timing at its ports moves by a few
   picoseconds, so a top should read the new views rather than keep release 1.2's.

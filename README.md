@@ -68,7 +68,7 @@ that build's reports. runs/release_2_0.rst sets them against release 1.2.
 | spare cells | about 2% of the standard-cell area, each type within about 15 um | 90 clusters, 1.83% of the area, every type within 16.1 um of every cell, none used | `make spare-report`, `release_2_0` |
 | starting utilization | 54% | 53.9% in the frozen core (check: 54% within 1 point) | scripts/check_targets.py, `release_2_0` |
 | outline (frozen at RTL freeze) | die area 37,580 to 37,590 um2 | die 177.552 x 211.680 um (37,584 um2), core 173.232 x 207.360 um, ratio 1.197 | sign-off goals, `release_2_0` |
-| pin edges | streams west and east, AHB, TAP and scan north | every one of 455 ports on its edge, pins on M4 and M5; abstract equal to release 1.2's | scripts/check_targets.py, `make abstract-compare`, `release_2_0` |
+| pin edges | streams west and east, AHB, TAP and scan north | every one of 455 ports on its edge, pins on M4 and M5; the abstract's pins, pin order and outline equal release 1.2's | scripts/check_targets.py, `make abstract-compare`, `release_2_0` |
 | SLVT share | at most 25% of cells | 6.1% (4,153 of 67,587) | scripts/check_targets.py, `release_2_0` |
 | clock-gated flops | three quarters (plan) | 92.8% (6,727 of 7,252) | scripts/check_targets.py, `release_2_0` |
 | 16 scan chains within 1%, hops up to 40 um | lockup latch at clock changes | 16 chains of 451 and 452 flops (0.22%), longest hop 35.0 um, 20 lockup latches; shift simulation 16 of 16 on the final database | `release_2_0` |
