@@ -15,7 +15,7 @@ The pictures are the routed layout of release 2.0 and its `scan_en` tree (run `r
 index column is on the west, the two rate-bank columns and the flow table in the middle, and the
 pacer strip with the calendar on the east.
 
-**Release 2.0** is commit 790abcf, a base-layer revision of release 1.2 with the same function,
+**Release 2.0** is commit 790abcf (later commits change only the abstract comparison, records and documents), a base-layer revision of release 1.2 with the same function,
 outline, pins and pin order. EVENTS and the identifiers (ID 0x0C2A_0200, IDCODE 0x3C2A_0001) are in
 the RTL, the `scan_en` tree is built in a stage of its own (4 levels below the port buffer, against
 53), and the timing repairs reach the margins that the sign-off configuration now sets as goals:
