@@ -193,6 +193,27 @@ $(FLOW_BUILD)/10_hold.odb: $(FLOW_BUILD)/hold.stamp
 	cp $(FLOW_BUILD)/reports/10_hold_check_$$last.txt $(FLOW_BUILD)/reports/10_hold.txt; \
 	cat $(FLOW_BUILD)/reports/10_hold.txt
 
+# The routing session's guard on a bad input made from pass 1 of this build: a changed net without
+# guides must stop it before routing, with its own message. The guard after routing (a changed net
+# left without a wire) has no such input: nets that the router will not route stop the router
+# itself (runs/release_2_0.rst).
+HOLD_FAULT_DIR := $(FLOW_BUILD)/hold_fault
+
+.PHONY: hold-route-fault
+
+hold-route-fault: $(FLOW_BUILD)/10_hold.odb
+	[ -s $(FLOW_BUILD)/10_hold_patch_1.odb ] || { echo "hold route fault: $(FLOW_BUILD)/10_hold_patch_1.odb missing"; exit 1; }
+	rm -rf $(HOLD_FAULT_DIR); mkdir -p $(HOLD_FAULT_DIR)/hold_1 $(HOLD_FAULT_DIR)/reports
+	cp $(FLOW_BUILD)/hold_1/changed_nets.lst $(HOLD_FAULT_DIR)/hold_1/
+	python3 tests/faults/hold_route_guard.py $(FLOW_BUILD)/10_hold_patch_1.odb \
+	  $(HOLD_FAULT_DIR)/hold_1/changed_nets.lst $(HOLD_FAULT_DIR)/10_hold_patch_1.odb
+	if FLOW_BUILD=$(HOLD_FAULT_DIR) HOLD_PASS=1 $(OPENROAD) -exit -log $(HOLD_FAULT_DIR)/hold_route.log \
+	    flow/hold_route.tcl > $(HOLD_FAULT_DIR)/hold_route.out 2>&1; then \
+	  echo "hold route fault: the session passed"; exit 1; fi
+	grep -h "hold route: changed net .* has no guides" $(HOLD_FAULT_DIR)/hold_route.out \
+	  || { echo "hold route fault: the session stopped without the guard's message"; tail -3 $(HOLD_FAULT_DIR)/hold_route.out; exit 1; }
+	echo "hold route fault: caught"
+
 # Fill, final database, DEF and netlist. FINAL_INPUT=9_droute finishes the routed database
 # itself, for a trial GDS while the ECO stage does not complete.
 FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

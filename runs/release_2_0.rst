@@ -184,13 +184,29 @@ What failed on the way
   check unextracted. The stage now takes guides from a global route of its own and fails if a
   changed net has no guides or no wire.
 
+Checks of this release seen to fail
+===================================
+
+release_2_0/hold_route_fault.txt, on the development build of the release commit:
+
+* ``make hold-route-fault`` clears the guides of one changed net of pass 1
+  (tests/faults/hold_route_guard.py) and runs the routing session on it: it stops with "changed
+  net _36345_ has no guides" before routing, the failure of the stage's first trial.
+* The guard after routing was aimed at twice by hand, with the same net marked special and then
+  given the signal type POWER. The detailed router stopped on both (DRT-0053, DRT-0305) before the
+  guard was reached, so the guard has not been seen to fail; a net that the router silently leaves
+  open has only been seen without guides, which the first guard catches.
+* ``scripts/lef_compare.py --pins`` against the committed release 1.2 abstract fails (exit status
+  1) on a copy of the 2.0 abstract with one pin moved by 0.048 um and on one with two pins swapped
+  in order.
+
 What was not run
 ================
 
 * make release ran in the development build, whose stages were rebuilt by their content stamps
   as the scripts changed; a fresh-clone make release of this commit was not run to its end. One
   started on an earlier commit was stopped when the hold stage was found to leave three nets open.
-* The hold stage's faults: its own failure on a changed net without guides or wire has not been
-  seen on a bad input.
+* The hold stage's guard after routing (a changed net left without a wire) has not been seen to
+  fail on a bad input of its own; see below.
 * The hold census by endpoint class and the views' read-backs are in own_scripts.txt as far as the
   run had reached when this record was written.

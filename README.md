@@ -110,6 +110,8 @@ MBIST from the TAP, the targets script, the spare-cell report, the `scan_en` and
 shift and MBIST simulations on the hand-off netlist (`make handoff-shift-sim`, `make
 handoff-mbist-sim`) and compares the abstract LEF with release 1.2's (`make abstract-compare`,
 against abstract/release_1_2.lef). `make release` does the same with the sign-off run's release bars.
+`make hold-route-fault`, after a build, runs the hold ECO's routing session on a copy of its first
+pass with one changed net stripped of its guides, and passes only if the session stops on it.
 
 eco/ holds the metal-only ECO scripts that built release 1.2, for the next metal change of this
 database: the netlist patch in spare cells (eco/patch.py), routing of the changed nets in rounds with
