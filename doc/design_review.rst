@@ -476,4 +476,13 @@ this release and the findings from reading release 1.2, each with the test or ru
      - They stay on main, and the mask report's and spare check's planted faults run on the 2.0
        database.
      - faults check of run ``release_2_0``
+   * - R11
+     - The hold ECO's first trial routed its changed nets with guides from an incremental global
+       route, which made none for three nets; the router left them open and sign-off's lvs found
+       them.
+     - layout
+     - The stage takes guides from a global route of its own and stops if a changed net has no
+       guides before routing, or no wire after it. The guard after routing has not been seen to
+       fail on a bad input of its own.
+     - ``make hold-route-fault``; lvs and parasitics checks of run ``release_2_0_clean``
 

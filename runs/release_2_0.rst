@@ -9,7 +9,9 @@ the three items that the metal change of release 1.2 could not reach: the ``scan
 address pin. Its own sign-off configuration now asks for 15 ps of setup and 10 ps of hold as goals.
 
 The run ``release_2_0`` is ``make release THREADS=8`` in the development build of commit
-790abcf (stages rebuilt by their content stamps), not a fresh clone; see What was not run.
+790abcf (stages rebuilt by their content stamps). The run ``release_2_0_clean`` is the same command
+in a fresh clone of the release commit 155c7b2, whose flow and design files equal 790abcf's; it
+gave the same databases (section Fresh-clone release run).
 
 Setup: the multiplier path
 ==========================
@@ -184,6 +186,30 @@ What failed on the way
   check unextracted. The stage now takes guides from a global route of its own and fails if a
   changed net has no guides or no wire.
 
+Fresh-clone release run
+=======================
+
+Run ``release_2_0_clean`` (release_2_0/fresh_clone.txt): a clone of the repository at 155c7b2 in a
+new folder, ``build/`` a link to an empty folder, then ``make release THREADS=8``. It took 3 h 8 min
+of wall time (12.9 GB at most) and exited 0:
+
+* ``SIGNOFF PASS olivine_cru: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` with the
+  release bars: setup +24.0 ps, hold +23.4 / +17.9 / +12.0 ps at SS / TT / FF over the four modes,
+  goals 6 of 6, faults 8 of 8, record 19 of 19.
+* The project's own scripts: shift simulation 16 of 16 chains on the final and on the hand-off
+  netlist, XPROP PASS, MBIST 0x00003 clean and 0x28101 with the planted stuck bit on both netlists,
+  targets 26 of 26, SPARES PASS and SPARES FROZEN PASS, TEST PIN TREES PASS, the Liberty read-back
+  with 0 optimistic figures at SS and FF, the mode SDCs' read-back with 0 problems, and the abstract's
+  pins, pin order and outline equal to release 1.2's.
+* Against the development build of run ``release_2_0``: the netlist and every stage database from
+  synthesis to final.odb, and the abstract LEF, have the same md5; the 137 figures of sign-off's
+  report are equal but the bench's run time; the GDS differs only in the dates of its BGNLIB and
+  BGNSTR records, and scripts/mask_diff.py finds 0 of 43 layers different.
+
+runs/signoff.csv now holds this run's main figures (scripts/record_figures.py, which writes nothing
+from a report whose verdict is not PASS or that lacks a figure; seen on two such copies of the
+report).
+
 Checks of this release seen to fail
 ===================================
 
@@ -203,10 +229,9 @@ release_2_0/hold_route_fault.txt, on the development build of the release commit
 What was not run
 ================
 
-* make release ran in the development build, whose stages were rebuilt by their content stamps
-  as the scripts changed; a fresh-clone make release of this commit was not run to its end. One
-  started on an earlier commit was stopped when the hold stage was found to leave three nets open.
 * The hold stage's guard after routing (a changed net left without a wire) has not been seen to
-  fail on a bad input of its own; see below.
-* The hold census by endpoint class and the views' read-backs are in own_scripts.txt as far as the
-  run had reached when this record was written.
+  fail on a bad input of its own; see Checks of this release seen to fail.
+* own_scripts.txt holds the development run's own scripts as far as it had reached when it was
+  written; the fresh-clone run ran all of them (fresh_clone.txt), and its hold census equals
+  release_2_0/hold_census.txt line for line.
+* The metal-ECO flow of eco/ was not run on release 2.0 beyond its planted faults.

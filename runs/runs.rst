@@ -241,6 +241,17 @@ the run did not reach the stage that measures them. Area is the standard-cell ar
      - 0
      - 8,511
      - `release_2_0.rst <release_2_0.rst>`_
+   * - ``release_2_0_clean``
+     - 2
+     - release 2.0 (PASS, release bars, own scripts all pass), fresh clone of 155c7b2; databases equal release_2_0's
+     - 68,849
+     - +24.0 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 8,511
+     - `release_2_0.rst <release_2_0.rst>`_
 
 Records that belong to no single flow run: `mutant_survivors.rst <mutant_survivors.rst>`_ (the SRAM
 activity checks and the surviving mutants), `own_scripts_faults.rst <own_scripts_faults.rst>`_ (the

@@ -15,22 +15,25 @@ The pictures are the routed layout of release 2.0 and its `scan_en` tree (run `r
 index column is on the west, the two rate-bank columns and the flow table in the middle, and the
 pacer strip with the calendar on the east.
 
-**Release 2.0** is commit 790abcf (later commits change only the abstract comparison, records and documents), a base-layer revision of release 1.2 with the same function,
+**Release 2.0** is commit 155c7b2, a base-layer revision of release 1.2 with the same function,
 outline, pins and pin order. EVENTS and the identifiers (ID 0x0C2A_0200, IDCODE 0x3C2A_0001) are in
 the RTL, the `scan_en` tree is built in a stage of its own (4 levels below the port buffer, against
 53), and the timing repairs reach the margins that the sign-off configuration now sets as goals:
-setup at least +15 ps and hold at least +10 ps. Run `release_2_0` (`make release` at eight threads in the development
-build of that commit) gave `SIGNOFF PASS olivine_cru: 30 passed` with the release bars, in all four
-modes (`func`, `shift`, `capture`, `bist`) at SS, TT and FF: setup +24.0 ps, hold +12.0 ps at FF,
-+17.9 ps at TT and +23.4 ps at SS, goals 6 of 6, planted faults 8 of 8. A fresh-clone `make release`
-of this commit was not run to its end (see below). `signoff/pending` is empty. See runs/release_2_0.rst.
+setup at least +15 ps and hold at least +10 ps. Run `release_2_0_clean` (a fresh clone of 155c7b2,
+`make release THREADS=8`, 3 h 8 min) gave `SIGNOFF PASS olivine_cru: 30 passed` with the release
+bars, in all four modes (`func`, `shift`, `capture`, `bist`) at SS, TT and FF: setup +24.0 ps, hold
++12.0 ps at FF, +17.9 ps at TT and +23.4 ps at SS, goals 6 of 6, planted faults 8 of 8, and every
+one of the project's own scripts and read-backs passed. Its databases are byte for byte those of
+run `release_2_0`, `make release` in the development build of 790abcf, where the flow and design
+last changed (the commits after it change the abstract comparison, records and documents).
+`signoff/pending` is empty. See runs/release_2_0.rst.
 
 | release | commit | what changed | sign-off run |
 |---|---|---|---|
 | 1.0 | 2d0656b | first signed-off layout | `release_1_0` |
 | 1.1 | 4a094e5 | 90 spare-cell clusters for metal-only ECOs; stand-alone mode SDCs and non-optimistic Liberty views; `scan_en` and `test_mode` timed in capture; no hold buffers for unselected scan-flop D pins in shift; SRAM activity checks in the testbench; narrower clock leaf clusters | `release_1_1` |
 | 1.2 | 7077316 | metal-only ECO on the 1.1 base layers: EVENTS register, ID and IDCODE revision fields, a spare buffer on `tms` (hold at FF from +2.8 to +18.2 ps on that pin) | `release_1_2` |
-| 2.0 | 790abcf | base-layer revision: EVENTS in the RTL, new identifiers, built `scan_en` tree, post-route repair to margin, hold ECO timed one corner a session, fresh spares, frozen core size as a setting | `release_2_0` |
+| 2.0 | 155c7b2 | base-layer revision: EVENTS in the RTL, new identifiers, built `scan_en` tree, post-route repair to margin, hold ECO timed one corner a session, fresh spares, frozen core size as a setting | `release_2_0_clean` |
 
 Releases 1.0, 1.1 and 1.2 stay buildable at their commits (section Using the repository). Their
 `make release` was last run in runs `release_1_0`, `release_1_1` and `release_1_2`, and not again
@@ -42,7 +45,7 @@ What is open, each written down in the records:
 - Equivalence is proved with `scan_en` and `test_mode` at 0 only.
 - The drc deck runs on sampled windows of the die, and markers of rules that stock ASAP7 blocks break are not judged.
 - Mutants 20 and 106 survive in earlier runs (run `release_1_1`: 29 of 30 and 19 of 20; run `release_1_2`: 29 of 30 and 19 of 20 for the patched RTL of release 1.2); in run `release_2_0` both survive again, 29 of 30 and 19 of 20. Both only add clock pulses behind a clock gate, which the testbench can't see without reaching inside the design. Mutant 20 is set aside by the mutant check's own rule only when its proof finishes in time (runs/mutant_survivors.rst).
-- The run `release_2_0` was `make release` in the development build of the release commit, with the stages rebuilt by their content stamps. A fresh-clone `make release` of release 2.0 was not run to its end: the one started on an earlier commit was stopped when its hold stage was found to leave nets open.
+- The hold ECO routing session's guard after routing (a changed net left without a wire) has not been seen to fail on a bad input of its own: the two tried stopped the router first. Its guard before routing is caught by `make hold-route-fault`.
 - Hold repair for release 2.0 roughly doubled the hold buffers against release 1.2, since the post-route stage repairs every corner to 16 ps (runs/release_2_0.rst gives the census).
 - The flow's multi-corner sessions pick a different reference register for the port budgets than sign-off's one-corner sessions, which made input-port hold paths read 8 ps better in the flow. The hold ECO stage times one corner a session for that reason; the earlier repair stages still see the difference.
 - The ECO scripts of eco/ ran on release 2.0 only through their planted faults; the metal-ECO flow itself was last run in release 1.2.
@@ -52,9 +55,11 @@ The integration notes for the chip team are in doc/integration.rst.
 
 ## Targets and results
 
-Sign-off figures are from run `release_2_0` (runs/signoff.csv holds the figures of the same
-layout before its hold stage, recorded from the first sign-off of this flow); flow figures are from
-that build's reports. runs/release_2_0.rst sets them against release 1.2.
+Sign-off figures are from run `release_2_0`, and run `release_2_0_clean` (the fresh clone of the
+release commit) gave the same databases and the same 137 sign-off figures but the bench's run
+time. runs/signoff.csv holds the main figures of `release_2_0_clean`, written by
+scripts/record_figures.py from its report.json. Flow figures are from that build's reports.
+runs/release_2_0.rst sets them against release 1.2.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -125,7 +130,7 @@ Each release is rebuilt from its own commit in a worktree of its own, for exampl
     git worktree add ../olivine_1_1 4a094e5 && cd ../olivine_1_1 && make release
 
 with 2d0656b for release 1.0, 4a094e5 for release 1.1, 7077316 for release 1.2 (which rebuilds
-release 1.1 first and applies the ECO to it) and 790abcf for release 2.0.
+release 1.1 first and applies the ECO to it) and 155c7b2 for release 2.0.
 
 | folder | contents |
 |---|---|
