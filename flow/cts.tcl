@@ -1,4 +1,4 @@
-# Clock trees for clk, hclk and tck, then setup and hold repair at SS and FF
+# Clock trees for clk, hclk and tck
 set stage_input 6_dplace
 set stage_constraints 1
 source flow/load_corners.tcl
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -obstruction_aware \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
-  -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER)
+  -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER_LIST) {*}$::env(CTS_OPTIONS)
 
 # The leaves of a clock's tree: the nets of its buffers that drive flops and no
 # further buffer. (A net that drives both, high in the tree, is no place for a macro:
@@ -128,22 +128,68 @@ foreach clock {clk hclk tck} {
 global_connect
 detailed_placement
 
-# Port budgets from the built trees, then repair at both corners. Hold repair is
-# timed with the scan enable free, so the chains' hops are repaired too.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
-set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports scan_en]
-estimate_parasitics -placement
-set report_stage 7_cts_tree
-source flow/route_report.tcl
+# Gated subtrees. The tree builder times each gate's subtree on its own, so a small gate's
+# registers come out up to 45 ps at FF ahead of the ungated ones, and every path from a late
+# register into an early one needs hold delay. Each gated net whose registers arrive on average
+# more than half a delay cell ahead of the ungated registers gets one more delay cell between
+# its gate and its tree, in rounds, on the FF arrivals.
+proc gate_above {term} {
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return ungated }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ungated
+}
+set delay_master [[ord::get_db] findMaster $::env(CTS_GATE_DELAY_CELL)]
+set delay_ps $::env(CTS_GATE_DELAY_PS)
+set delay_count 0
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+for {set round 1} {$round <= $::env(CTS_GATE_DELAY_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set groups [dict create]
+  dict for {pin corners} $pins {
+    dict lappend groups [gate_above [sta::sta_to_db_pin $pin]] [expr {1e12 * [dict get $corners ff]}]
+  }
+  set ungated [dict get $groups ungated]
+  set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+  set added 0
+  dict for {gate times} $groups {
+    if {$gate eq "ungated"} continue
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$target - $mean < 0.5 * $delay_ps} continue
+    set icg [$block findInst $gate]
+    set gated [[$icg findITerm GCLK] getNet]
+    set net [odb::dbNet_create $block clknet_gate_delay_$delay_count]
+    $net setSigType CLOCK
+    foreach term [$gated getITerms] {
+      if {[$term isInputSignal]} {
+        $term disconnect
+        $term connect $net
+      }
+    }
+    set cell [odb::dbInst_create $block $delay_master clkbuf_gate_delay_$delay_count]
+    [$cell findITerm A] connect $gated
+    [$cell findITerm Y] connect $net
+    lassign [$icg getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr delay_count
+    incr added
+  }
+  puts [format "gate delay round %d: ungated registers at %.1f ps at FF, %d delay cells added" $round $target $added]
+  if {!$added} break
+  global_connect
+  detailed_placement
+}
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(SETUP_TNS_PERCENT) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-set report_stage 7_cts
-source flow/route_report.tcl
-write_db $::env(FLOW_BUILD)/7_cts.odb
+write_db $::env(FLOW_BUILD)/7_tree.odb

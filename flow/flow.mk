@@ -125,22 +125,24 @@ $(FLOW_BUILD)/pdn.stamp: $(FLOW_BUILD)/3_scan.odb FORCE
 $(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/pdn.stamp
 	$(call TIME_STAGE,4_pdn) $(OPENROAD) -exit -log $(FLOW_BUILD)/4_pdn.log flow/pdn.tcl
 
-# Spare cells for metal-only ECOs: a cluster every 20 um each way, fixed before placement
-SPARE_PITCH_UM := 20
+# Spare cells for metal-only ECOs: clusters on a staggered grid, fixed before placement, and
+# more where a row site would lie over SPARE_REACH_UM from a spare of some type
+SPARE_PITCH_UM := 18.6 21.5
+SPARE_REACH_UM := 14.5
 SPARE_OFFSET_UM := 8 2
 SPARE_ROWS := DFFASRHQNx1_ASAP7_75t_L:1 DFFHQNx1_ASAP7_75t_L:1 XOR2x1_ASAP7_75t_L:1 / \
   NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 INVx2_ASAP7_75t_L:2 AOI21x1_ASAP7_75t_L:1 \
   OAI21x1_ASAP7_75t_L:1 BUFx4_ASAP7_75t_L:1 TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1
 SPARE_TIE_HIGH := TIEHIx1_ASAP7_75t_L
 SPARE_TIE_LOW := TIELOx1_ASAP7_75t_L
-export SPARE_PITCH_UM SPARE_OFFSET_UM SPARE_ROWS SPARE_TIE_HIGH SPARE_TIE_LOW
+export SPARE_PITCH_UM SPARE_REACH_UM SPARE_OFFSET_UM SPARE_ROWS SPARE_TIE_HIGH SPARE_TIE_LOW
 
 .PHONY: spares
 
 spares: $(FLOW_BUILD)/4_spares.odb
 
 $(FLOW_BUILD)/spares.stamp: $(FLOW_BUILD)/4_pdn.odb FORCE
-	$(call write_stamp,$< flow/spares.py,$(SPARE_PITCH_UM) $(SPARE_OFFSET_UM) $(SPARE_ROWS) $(SPARE_TIE_HIGH) $(SPARE_TIE_LOW))
+	$(call write_stamp,$< flow/spares.py,$(SPARE_PITCH_UM) $(SPARE_REACH_UM) $(SPARE_OFFSET_UM) $(SPARE_ROWS) $(SPARE_TIE_HIGH) $(SPARE_TIE_LOW))
 
 $(FLOW_BUILD)/4_spares.odb: $(FLOW_BUILD)/spares.stamp
 	$(call TIME_STAGE,4_spares) $(OPENROAD) -exit -python -log $(FLOW_BUILD)/4_spares.log flow/spares.py
@@ -171,8 +173,10 @@ $(FLOW_BUILD)/5_stitch.odb: $(FLOW_BUILD)/stitch.stamp
 # Shift simulation through every chain, on the netlist of a stitched database
 SHIFT_SIM_ODB ?= $(FLOW_PLACE_ODB)
 
+SHIFT_SIM_CHAINS ?= $(if $(filter %6_dplace.odb,$(SHIFT_SIM_ODB)),$(FLOW_BUILD)/5_stitch_chains.json,$(FLOW_BUILD)/scan_chains.json)
+
 shift-sim: $(SHIFT_SIM_ODB)
-	python3 scripts/shift_sim.py --odb $(SHIFT_SIM_ODB) --chains $(FLOW_BUILD)/scan_chains.json \
+	python3 scripts/shift_sim.py --odb $(SHIFT_SIM_ODB) --chains $(SHIFT_SIM_CHAINS) \
 	  --out $(FLOW_BUILD)/shift_sim
 
 # A buffer at each switching port

@@ -16,8 +16,10 @@ ROUTE_SETTINGS = $(SS_LIBS) $(FF_LIBS) $(CLOCK_WIRE_LAYER) $(MIN_ROUTING_LAYER) 
 ROUTE_LOAD := flow/load_corners.tcl flow/route_report.tcl
 export SS_LIBS FF_LIBS TT_LIBS CLOCK_WIRE_LAYER
 
-.PHONY: cts shift-hold scan-enable groute droute eco final gds views
+.PHONY: tree reorder cts shift-hold scan-enable groute droute eco final gds views
 
+tree: $(FLOW_BUILD)/7_tree.odb
+reorder: $(FLOW_BUILD)/7_reorder.odb
 cts: $(FLOW_BUILD)/7_cts.odb
 shift-hold: $(FLOW_BUILD)/7_shift.odb
 scan-enable: $(FLOW_BUILD)/7_scan_en.odb
@@ -28,21 +30,51 @@ final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
 # Clock trees and repair
-CTS_BUFFER := BUFx12_ASAP7_75t_L
+CTS_BUFFER := BUFx6f_ASAP7_75t_L
+CTS_BUFFER_LIST := BUFx6f_ASAP7_75t_L
+CTS_OPTIONS := -sink_clustering_buffer BUFx6f_ASAP7_75t_L -dont_use_dummy_load
 CTS_CLUSTER_DIAMETER_UM := 30
+CTS_GATE_DELAY_CELL := BUFx4_ASAP7_75t_L
+CTS_GATE_DELAY_PS := 12
+CTS_GATE_DELAY_ROUNDS := 4
 MACRO_CLOCK_PIN := clk
 SETUP_MARGIN_PS := 20
 SETUP_TNS_PERCENT := 10
 HOLD_MARGIN_PS := 10
 HOLD_BUFFER_PERCENT := 30
 REPAIR_SETTINGS = $(SETUP_MARGIN_PS) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT)
-export CTS_BUFFER CTS_CLUSTER_DIAMETER_UM MACRO_CLOCK_PIN SETUP_MARGIN_PS SETUP_TNS_PERCENT HOLD_MARGIN_PS HOLD_BUFFER_PERCENT
+export CTS_BUFFER CTS_BUFFER_LIST CTS_OPTIONS CTS_CLUSTER_DIAMETER_UM CTS_GATE_DELAY_CELL CTS_GATE_DELAY_PS CTS_GATE_DELAY_ROUNDS MACRO_CLOCK_PIN SETUP_MARGIN_PS SETUP_TNS_PERCENT HOLD_MARGIN_PS HOLD_BUFFER_PERCENT
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/6_dplace.odb FORCE
-	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/cts.tcl,$(ROUTE_SETTINGS) $(CTS_BUFFER) $(CTS_CLUSTER_DIAMETER_UM) $(MACRO_CLOCK_PIN) $(REPAIR_SETTINGS))
+	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/cts.tcl,$(ROUTE_SETTINGS) $(CTS_BUFFER) $(CTS_BUFFER_LIST) $(CTS_OPTIONS) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_GATE_DELAY_CELL) $(CTS_GATE_DELAY_PS) $(CTS_GATE_DELAY_ROUNDS) $(MACRO_CLOCK_PIN))
 
-$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/cts.stamp
-	$(call TIME_STAGE,7_cts) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_cts.log flow/cts.tcl
+$(FLOW_BUILD)/7_tree.odb: $(FLOW_BUILD)/cts.stamp
+	$(call TIME_STAGE,7_tree) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_tree.log flow/cts.tcl
+
+# Chain order by clock arrival. The stitch orders each chain on the placement alone, where a
+# hop from an early gated subtree into a late one needs hold delay. Each run of clk flops between
+# fixed ends is ordered again on the trees' arrivals at SS and FF: a hop costs its length plus
+# SCAN_SKEW_WEIGHT_UM for each ps of delay that it would need to meet the hold margin, and a hop
+# that would still need more than SCAN_LOCKUP_NEED_PS gets a lockup latch.
+SCAN_SKEW_WEIGHT_UM := 1
+SCAN_LOCKUP_NEED_PS := 30
+SCAN_HOLD_MARGIN_PS := 12
+export SCAN_SKEW_WEIGHT_UM SCAN_LOCKUP_NEED_PS SCAN_HOLD_MARGIN_PS
+
+$(FLOW_BUILD)/reorder.stamp: $(FLOW_BUILD)/7_tree.odb FORCE
+	$(call write_stamp,$< $(FLOW_BUILD)/5_stitch_chains.json $(FLOW_SDC_INPUTS) flow/load_corners.tcl flow/scan_arrivals.tcl flow/scan_reorder.py,$(ROUTE_SETTINGS) $(SCAN_HOP_UM) $(SCAN_LOCKUP_CELL) $(SCAN_HOLD_MARGIN_PS) $(SCAN_SKEW_WEIGHT_UM) $(SCAN_LOCKUP_NEED_PS))
+
+$(FLOW_BUILD)/7_reorder.odb: $(FLOW_BUILD)/reorder.stamp
+	$(call TIME_STAGE,7_arrivals) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_arrivals.log flow/scan_arrivals.tcl
+	$(call TIME_STAGE,7_reorder) $(OPENROAD) -exit -python -log $(FLOW_BUILD)/7_reorder.log flow/scan_reorder.py
+
+$(FLOW_BUILD)/scan_chains.json: $(FLOW_BUILD)/7_reorder.odb
+
+$(FLOW_BUILD)/cts_repair.stamp: $(FLOW_BUILD)/7_reorder.odb FORCE
+	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/cts_repair.tcl,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS))
+
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/cts_repair.stamp
+	$(call TIME_STAGE,7_cts) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_cts.log flow/cts_repair.tcl
 
 # Hold repair in scan shift mode, where the three clocks are related. Its margin is wide
 # because the paths that need it, the crossings, have hundreds of ps of setup room.
@@ -111,7 +143,7 @@ ECO_SLEW_MARGIN_PCT := 10
 ECO_SETUP_TARGET_PS := 18
 ECO_HOLD_TARGET_PS := 12
 ECO_SETUP_MARGIN_PS := 30
-ECO_HOLD_MARGIN_PS := 16
+ECO_HOLD_MARGIN_PS := 12
 ECO_TNS_PERCENT := 100
 ECO_SETTINGS = $(ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT) $(ECO_SETUP_TARGET_PS) $(ECO_HOLD_TARGET_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_TNS_PERCENT)
 export RCX_RULES ECO_ROUNDS ECO_SLEW_MARGIN_PCT ECO_SETUP_TARGET_PS ECO_HOLD_TARGET_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_TNS_PERCENT

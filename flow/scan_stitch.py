@@ -349,7 +349,7 @@ block.globalConnect(False, False)
 
 # Chain definition for the tester and the shift simulation
 handoff = {
-    "generated_by": "flow/scan_stitch.py from 5_gplace.odb, legalized, rewritten at every stitch; do not edit",
+    "generated_by": "flow/scan_stitch.py from 5_gplace.odb, legalized; flow/scan_reorder.py writes the final order; do not edit",
     "design": block.getName(),
     "style": "mux-D, scan flop SDFH with only QN, so every flop inverts the shifted bit",
     "parity": "1 where a cell holds the complement of the bit that entered at scan_in",
@@ -364,7 +364,7 @@ handoff = {
                 "clocking": "one of clk, hclk and tck pulses in each capture cycle, never two together"},
     "chains": definitions,
 }
-with open(f"{env['FLOW_BUILD']}/scan_chains.json", "w") as output:
+with open(f"{env['FLOW_BUILD']}/5_stitch_chains.json", "w") as output:
     json.dump(handoff, output, indent=1)
 
 chain_lengths = [definition["length"] for definition in definitions]

@@ -2,6 +2,7 @@
 import os
 from collections import Counter
 
+import numpy
 import odb
 import openroad
 
@@ -82,44 +83,116 @@ def cluster_fits(x, y):
     return orients
 
 
-# Grid points, each moved to the nearest place where the whole cluster fits. A point
-# with no such place within half a pitch and a cluster across, and two rows up or down, is dropped,
-# since the neighbouring clusters reach that area.
+# Grid points on a triangular lattice: columns a pitch apart, points down each column a
+# second pitch apart, every other column shifted by half of it. At the square grid's density
+# this brings the farthest point of the core from about 0.71 to 0.62 of the square pitch.
+# A point is moved to the nearest place where the whole cluster fits, within half a column
+# pitch and a cluster across, and two rows up or down. A point on a macro column gets the
+# nearest place on each side of it instead, within a column pitch.
 core = block.getCoreArea()
-pitch = to_dbu(float(env["SPARE_PITCH_UM"]))
+pitch_x, pitch_y = (to_dbu(float(value)) for value in env["SPARE_PITCH_UM"].split())
 offset_x, offset_y = (to_dbu(float(value)) for value in env["SPARE_OFFSET_UM"].split())
 cluster_width = max(sum(master.getWidth() for master in row) for row in cluster_rows)
-reach = (pitch // 2 + cluster_width) // site_width
-x_steps = sorted(range(-reach, reach + 1), key=abs)
+reach = (pitch_x // 2 + cluster_width) // site_width
+wide_reach = (pitch_x + cluster_width) // site_width
+
+
+def find_spot(base_x, base_index, steps):
+    for step in steps:
+        for row_step in (0, -1, 1, -2, 2):
+            index = base_index + row_step
+            if not 0 <= index < len(row_ys):
+                continue
+            orients = cluster_fits(base_x + step * site_width, row_ys[index])
+            if orients:
+                return (base_x + step * site_width, row_ys[index], orients)
+    return None
+
+
+def take(spot):
+    for offset, row in enumerate(cluster_rows):
+        occupied[spot[1] + offset * row_height].append((spot[0], spot[0] + sum(m.getWidth() for m in row)))
+
+
 placed = []
+split = []
 dropped = []
-column = 0
-for grid_x in range(core.xMin() + offset_x, core.xMax(), pitch):
-    line = 0
-    for grid_y in range(core.yMin() + offset_y, core.yMax(), pitch):
+for column, grid_x in enumerate(range(core.xMin() + offset_x, core.xMax(), pitch_x)):
+    first_y = core.yMin() + offset_y + (pitch_y // 2 if column % 2 else 0)
+    grid_ys = list(range(first_y, core.yMax(), pitch_y))
+    extra = len(grid_ys)
+    for line, grid_y in enumerate(grid_ys):
         base_x = core.xMin() + (grid_x - cluster_width // 2 - core.xMin()) // site_width * site_width
-        base_y = min(row_ys, key=lambda y: abs(y - grid_y))
-        base_index = row_ys.index(base_y)
-        spot = None
-        for step in x_steps:
-            for row_step in (0, -1, 1, -2, 2):
-                index = base_index + row_step
-                if not 0 <= index < len(row_ys):
-                    continue
-                orients = cluster_fits(base_x + step * site_width, row_ys[index])
-                if orients:
-                    spot = (base_x + step * site_width, row_ys[index], orients)
-                    break
-            if spot:
-                break
+        base_index = row_ys.index(min(row_ys, key=lambda y: abs(y - grid_y)))
+        spot = find_spot(base_x, base_index, sorted(range(-reach, reach + 1), key=abs))
         if spot:
             placed.append((f"c{column:02d}_r{line:02d}", grid_x, grid_y, spot))
-            for offset, row in enumerate(cluster_rows):
-                occupied[spot[1] + offset * row_height].append((spot[0], spot[0] + sum(m.getWidth() for m in row)))
-        else:
+            take(spot)
+            continue
+        sides = [find_spot(base_x, base_index, range(-reach, -wide_reach - 1, -1)),
+                 find_spot(base_x, base_index, range(reach, wide_reach + 1))]
+        sides = [spot for spot in sides if spot]
+        if not sides:
             dropped.append((um(grid_x), um(grid_y)))
-        line += 1
-    column += 1
+            continue
+        split.append((um(grid_x), um(grid_y), len(sides)))
+        for spot in sides:
+            placed.append((f"c{column:02d}_r{extra:02d}", grid_x, grid_y, spot))
+            take(spot)
+            extra += 1
+
+# Reach. Cell sites are sampled every micron along each row, and while a sample lies
+# farther than SPARE_REACH_UM from the nearest spare of some type, a further cluster goes
+# in at the nearest place to the farthest sample. The lattice alone leaves gaps beside the
+# macro columns, which are wider than its pitch.
+target = float(env["SPARE_REACH_UM"])
+kinds = sorted({master.getName() for row in cluster_rows for master in row})
+cluster_offsets = {}
+for offset, row in enumerate(cluster_rows):
+    cursor = 0
+    for master in row:
+        cluster_offsets.setdefault(master.getName(), []).append(
+            (um(cursor + master.getWidth() / 2), um(offset * row_height + row_height / 2)))
+        cursor += master.getWidth()
+samples = []
+for y in row_ys:
+    for low, high, _ in segments[y]:
+        x = low + dbu // 2
+        while x < high:
+            if not any(box.xMin() <= x < box.xMax() and box.yMin() <= y < box.yMax() for box in keep_outs):
+                samples.append((um(x), um(y + row_height / 2)))
+            x += dbu
+sample_x = numpy.array([x for x, _ in samples])
+sample_y = numpy.array([y for _, y in samples])
+nearest = {kind: numpy.full(len(samples), numpy.inf) for kind in kinds}
+
+
+def cover(spot):
+    for kind in kinds:
+        for cell_x, cell_y in cluster_offsets[kind]:
+            distance = numpy.hypot(sample_x - (um(spot[0]) + cell_x), sample_y - (um(spot[1]) + cell_y))
+            numpy.minimum(nearest[kind], distance, out=nearest[kind])
+
+
+for label, grid_x, grid_y, spot in placed:
+    cover(spot)
+added = []
+while True:
+    farthest = numpy.max([nearest[kind] for kind in kinds], axis=0)
+    worst = int(numpy.argmax(farthest))
+    reach_now = float(farthest[worst])
+    if reach_now <= target:
+        break
+    x, y = samples[worst]
+    base_x = core.xMin() + (to_dbu(x) - cluster_width // 2 - core.xMin()) // site_width * site_width
+    base_index = row_ys.index(min(row_ys, key=lambda row_y: abs(row_y - to_dbu(y))))
+    spot = find_spot(base_x, base_index, sorted(range(-wide_reach, wide_reach + 1), key=abs))
+    assert spot, f"no place for a spare cluster near ({x:.1f}, {y:.1f})"
+    placed.append((f"c99_r{len(added):02d}", to_dbu(x), to_dbu(y), spot))
+    added.append((x, y, reach_now))
+    take(spot)
+    cover(spot)
+    assert max(nearest[kind][worst] for kind in kinds) < reach_now, f"a cluster at ({x:.1f}, {y:.1f}) does not reach it"
 
 # Cells, tie nets and power. Logic inputs are tied low through the cluster's TIELO, a flop's
 # clock too, and the reset flop's SETN high through its TIEHI, with RESETN low so that the
@@ -167,8 +240,12 @@ for net in (vdd, vss):
     net.setSpecial()
 
 # Figures
-lines = [f"clusters {len(placed)} on a {um(pitch):g} um grid, {len(dropped)} grid points dropped"]
+lines = [f"clusters {len(placed)} on a {um(pitch_x):g} by {um(pitch_y):g} um staggered grid, "
+         f"{len(split)} grid points split to both sides of a macro, {len(dropped)} dropped"]
+lines += [f"split at ({x:.1f}, {y:.1f}) into {count}" for x, y, count in split]
 lines += [f"dropped at ({x:.1f}, {y:.1f})" for x, y in dropped]
+lines += [f"added at ({x:.1f}, {y:.1f}), {reach:.1f} um from a spare" for x, y, reach in added]
+lines.append(f"reach_um {max(float(nearest[kind].max()) for kind in kinds):.1f} (row sites every micron, target {target:g})")
 lines += [f"{name} {count}" for name, count in sorted(counts.items())]
 lines.append(f"spare_area_um2 {area / dbu / dbu:.1f}")
 os.makedirs(f"{env['FLOW_BUILD']}/reports", exist_ok=True)

@@ -140,9 +140,9 @@ def main():
     ]
     lines += [f"  {fault}" for fault in faults[:20]]
     # After an ECO the used spares leave gaps, so the reach of the rest is given, not judged
-    reach_met = worst_reach <= args.reach_um * 1.1 or bool(used)
+    reach_met = worst_reach <= args.reach_um or bool(used)
     verdict = not faults and share >= args.min_share_pct and reach_met
-    bar = f"reach of unused spares given only" if used else f"reach at most {args.reach_um * 1.1:.1f} um"
+    bar = f"reach of unused spares given only" if used else f"reach at most {args.reach_um:.1f} um"
     lines.append(f"SPARES {'PASS' if verdict else 'FAIL'} ({bar}, share at least {args.min_share_pct}%)")
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as report:
