@@ -1,7 +1,7 @@
-# Setup and hold repair at SS and FF on the built trees, with the chains in their final order
+# Setup and hold repair at SS and FF on the built trees, with the scan lockups in
 # Port budgets follow the built trees. Hold repair is timed with the scan enable free, so
 # the chains' hops are repaired too.
-set stage_input 7_reorder
+set stage_input 7_lockups
 set stage_constraints 1
 set ::clock_tree_built 1
 source flow/load_corners.tcl

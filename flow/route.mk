@@ -16,10 +16,10 @@ ROUTE_SETTINGS = $(SS_LIBS) $(FF_LIBS) $(CLOCK_WIRE_LAYER) $(MIN_ROUTING_LAYER) 
 ROUTE_LOAD := flow/load_corners.tcl flow/route_report.tcl
 export SS_LIBS FF_LIBS TT_LIBS CLOCK_WIRE_LAYER
 
-.PHONY: tree reorder cts shift-hold scan-enable groute droute eco final gds views
+.PHONY: tree lockups cts shift-hold scan-enable groute droute eco final gds views
 
 tree: $(FLOW_BUILD)/7_tree.odb
-reorder: $(FLOW_BUILD)/7_reorder.odb
+lockups: $(FLOW_BUILD)/7_lockups.odb
 cts: $(FLOW_BUILD)/7_cts.odb
 shift-hold: $(FLOW_BUILD)/7_shift.odb
 scan-enable: $(FLOW_BUILD)/7_scan_en.odb
@@ -51,26 +51,25 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/6_dplace.odb FORCE
 $(FLOW_BUILD)/7_tree.odb: $(FLOW_BUILD)/cts.stamp
 	$(call TIME_STAGE,7_tree) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_tree.log flow/cts.tcl
 
-# Chain order by clock arrival. The stitch orders each chain on the placement alone, where a
-# hop from an early gated subtree into a late one needs hold delay. Each run of clk flops between
-# fixed ends is ordered again on the trees' arrivals at SS and FF: a hop costs its length plus
-# SCAN_SKEW_WEIGHT_UM for each ps of delay that it would need to meet the hold margin, and a hop
-# that would still need more than SCAN_LOCKUP_NEED_PS gets a lockup latch.
-SCAN_SKEW_WEIGHT_UM := 1
-SCAN_LOCKUP_NEED_PS := 30
+# Lockups for clock skew. The stitch keeps each chain within a gate's registers where it can,
+# but a hop from an early subtree into a late one is a hold path of one clock-to-output delay
+# against the skew, which repair would meet with a string of buffers. On the built trees, a
+# hop that would need more than SCAN_LOCKUP_NEED_PS of delay to reach SCAN_HOLD_MARGIN_PS at SS
+# or FF gets a lockup latch instead, which holds the bit for half a period.
 SCAN_HOLD_MARGIN_PS := 12
-export SCAN_SKEW_WEIGHT_UM SCAN_LOCKUP_NEED_PS SCAN_HOLD_MARGIN_PS
+SCAN_LOCKUP_NEED_PS := 20
+export SCAN_HOLD_MARGIN_PS SCAN_LOCKUP_NEED_PS
 
-$(FLOW_BUILD)/reorder.stamp: $(FLOW_BUILD)/7_tree.odb FORCE
-	$(call write_stamp,$< $(FLOW_BUILD)/5_stitch_chains.json $(FLOW_SDC_INPUTS) flow/load_corners.tcl flow/scan_arrivals.tcl flow/scan_reorder.py,$(ROUTE_SETTINGS) $(SCAN_HOP_UM) $(SCAN_LOCKUP_CELL) $(SCAN_HOLD_MARGIN_PS) $(SCAN_SKEW_WEIGHT_UM) $(SCAN_LOCKUP_NEED_PS))
+$(FLOW_BUILD)/lockups.stamp: $(FLOW_BUILD)/7_tree.odb FORCE
+	$(call write_stamp,$< $(FLOW_BUILD)/5_stitch_chains.json $(FLOW_SDC_INPUTS) flow/load_corners.tcl flow/scan_hops.tcl flow/scan_lockups.py,$(ROUTE_SETTINGS) $(SCAN_LOCKUP_CELL) $(SCAN_HOLD_MARGIN_PS) $(SCAN_LOCKUP_NEED_PS))
 
-$(FLOW_BUILD)/7_reorder.odb: $(FLOW_BUILD)/reorder.stamp
-	$(call TIME_STAGE,7_arrivals) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_arrivals.log flow/scan_arrivals.tcl
-	$(call TIME_STAGE,7_reorder) $(OPENROAD) -exit -python -log $(FLOW_BUILD)/7_reorder.log flow/scan_reorder.py
+$(FLOW_BUILD)/7_lockups.odb: $(FLOW_BUILD)/lockups.stamp
+	$(call TIME_STAGE,7_hops) $(OPENROAD) -exit -log $(FLOW_BUILD)/7_hops.log flow/scan_hops.tcl
+	$(call TIME_STAGE,7_lockups) $(OPENROAD) -exit -python -log $(FLOW_BUILD)/7_lockups.log flow/scan_lockups.py
 
-$(FLOW_BUILD)/scan_chains.json: $(FLOW_BUILD)/7_reorder.odb
+$(FLOW_BUILD)/scan_chains.json: $(FLOW_BUILD)/7_lockups.odb
 
-$(FLOW_BUILD)/cts_repair.stamp: $(FLOW_BUILD)/7_reorder.odb FORCE
+$(FLOW_BUILD)/cts_repair.stamp: $(FLOW_BUILD)/7_lockups.odb FORCE
 	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/cts_repair.tcl,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS))
 
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/cts_repair.stamp

@@ -349,7 +349,7 @@ block.globalConnect(False, False)
 
 # Chain definition for the tester and the shift simulation
 handoff = {
-    "generated_by": "flow/scan_stitch.py from 5_gplace.odb, legalized; flow/scan_reorder.py writes the final order; do not edit",
+    "generated_by": "flow/scan_stitch.py from 5_gplace.odb, legalized; flow/scan_lockups.py adds the skew lockups; do not edit",
     "design": block.getName(),
     "style": "mux-D, scan flop SDFH with only QN, so every flop inverts the shifted bit",
     "parity": "1 where a cell holds the complement of the bit that entered at scan_in",
