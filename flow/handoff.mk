@@ -9,6 +9,10 @@
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEWS_WORK := $(FLOW_BUILD)/handoff/views
 VIEW_SDC_DIR ?= constraints
+
+# Release name, in the Liberty views' revision and in the checksum list of the views, by
+# which an integrator tells releases with the same identifiers apart
+RELEASE_NAME := olivine_cru release 2.1
 VIEW_MODES := func shift capture bist
 VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_scan_chains.json \
   $(foreach corner,ss ff,$(TOP)_$(corner).lib $(TOP)_$(corner)_early.lib $(TOP)_$(corner).spef) \
@@ -21,7 +25,7 @@ VIEW_DRIVER = $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) -pin \([^ 
 export VIEW_DIR VIEWS_WORK VIEW_SDC_DIR VIEW_DRIVER
 
 $(FLOW_BUILD)/views.stamp: $(FLOW_BUILD)/final.gds FORCE
-	$(call write_stamp,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.json $< $(wildcard $(VIEW_SDC_DIR)/*.sdc) $(VIEW_SCRIPTS) $(RCX_RULES),$(SS_LIBS) $(FF_LIBS) $(VIEW_SDC_DIR) $(VIEW_MODES))
+	$(call write_stamp,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.json $< $(wildcard $(VIEW_SDC_DIR)/*.sdc) $(VIEW_SCRIPTS) $(RCX_RULES),$(SS_LIBS) $(FF_LIBS) $(VIEW_SDC_DIR) $(VIEW_MODES) $(RELEASE_NAME))
 
 # Each corner: SPEF, the model as write_timing_model writes it and the block's own port
 # figures (views.tcl), the written model's figures under a wrapper, and the Liberty pair
@@ -43,7 +47,7 @@ $(VIEW_DIR)/$(TOP).lef: $(FLOW_BUILD)/views.stamp
 	    $(OPENROAD) -exit -log $(VIEWS_WORK)/written_$$corner.log flow/views_readback.tcl || { rm -f $@; exit 1; }; \
 	  python3 flow/views_liberty.py $(VIEWS_WORK)/$(TOP)_$${corner}_written.lib $(VIEWS_WORK)/ports_block_$$corner.tsv \
 	    $(VIEWS_WORK)/ports_written_$$corner.tsv $(VIEW_DIR)/$(TOP)_$$corner.lib $(VIEW_DIR)/$(TOP)_$${corner}_early.lib \
-	    --corner $$corner || { rm -f $@; exit 1; }; \
+	    --corner $$corner --release "$(RELEASE_NAME)" || { rm -f $@; exit 1; }; \
 	done
 	export VIEWS_SS_LIBS="$$(python3 flow/views_gates.py $(VIEWS_WORK)/liberty $(SS_LIBS))" \
 	  VIEWS_FF_LIBS="$$(python3 flow/views_gates.py $(VIEWS_WORK)/liberty $(FF_LIBS))"; \
@@ -59,6 +63,7 @@ $(VIEW_DIR)/$(TOP).lef: $(FLOW_BUILD)/views.stamp
 	for view in $(VIEW_FILES); do \
 	  [ -s $(VIEW_DIR)/$$view ] || { echo "views: $(VIEW_DIR)/$$view missing or empty"; rm -f $@; exit 1; }; \
 	done
+	{ echo "$(RELEASE_NAME)"; cd $(VIEW_DIR) && sha256sum $(VIEW_FILES); } > $(VIEW_DIR)/$(TOP)_release.txt
 
 views: $(VIEW_DIR)/$(TOP).lef
 
