@@ -77,6 +77,59 @@ test-pin-trees: $(FLOW_BUILD)/final.odb
 hold-census: $(FLOW_BUILD)/final.odb
 	HOLD_STAGE=final CENSUS_OUT=$(FLOW_BUILD)/reports/hold_census.txt $(OPENROAD) -exit scripts/hold_census.tcl
 
+# Hold slack of every endpoint in the ECO stage's three-corner session against sign-off's sessions of
+# one mode and corner, by endpoint class. CORRELATION_INPUT names the database and CORRELATION_SPEF its
+# extraction ("estimate" for placement parasitics, for trials before routing). Sessions list the
+# endpoints under CORRELATION_BOUND_PS only, so that the lists stay finite.
+CORRELATION_INPUT ?= 10_eco
+CORRELATION_SPEF ?= $(FLOW_BUILD)/$(CORRELATION_INPUT).spef
+CORRELATION_BOUND_PS := 60
+CORRELATION_GOAL_PS := 10
+CORRELATION_ROOM_PS := 2
+CORRELATION_JOBS := 6
+CORRELATION_MODES := $(HOLD_MODES)
+CORRELATION_DIR = $(FLOW_BUILD)/hold_correlation/$(CORRELATION_INPUT)
+CORRELATION_REPORT = $(FLOW_BUILD)/reports/hold_correlation_$(CORRELATION_INPUT).txt
+export CORRELATION_INPUT CORRELATION_SPEF CORRELATION_BOUND_PS CORRELATION_GOAL_PS CORRELATION_ROOM_PS CORRELATION_MODES
+
+.PHONY: hold-correlation hold-correlation-report hold-correlation-fault
+
+hold-correlation:
+	[ -s $(FLOW_BUILD)/$(CORRELATION_INPUT).odb ] || { echo "hold correlation: $(FLOW_BUILD)/$(CORRELATION_INPUT).odb missing"; exit 1; }
+	[ "$(CORRELATION_SPEF)" = estimate ] || [ -s $(CORRELATION_SPEF) ] || { echo "hold correlation: $(CORRELATION_SPEF) missing"; exit 1; }
+	rm -rf $(CORRELATION_DIR); mkdir -p $(CORRELATION_DIR) $(FLOW_BUILD)/reports
+	printf '%s\n' $(foreach mode,$(CORRELATION_MODES),$(foreach corner,ss tt ff,$(mode):$(corner))) | \
+	  xargs -P $(CORRELATION_JOBS) -n 1 sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
+	    CORRELATION_VIEW=signoff CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner CORRELATION_DIR=$(CORRELATION_DIR) \
+	    openroad -no_init -threads 1 -exit -log $(CORRELATION_DIR)/signoff_$${mode}_$$corner.log scripts/hold_correlation.tcl \
+	    > /dev/null || { echo "hold correlation: session $$mode at $$corner failed, see its log"; exit 1; }' session \
+	  || { echo "hold correlation: a sign-off session failed"; exit 1; }
+	CORRELATION_VIEW=flow CORRELATION_DIR=$(CORRELATION_DIR) $(OPENROAD) -exit -log $(CORRELATION_DIR)/flow.log \
+	  scripts/hold_correlation.tcl > /dev/null || { echo "hold correlation: the flow session failed, see its log"; exit 1; }
+	$(MAKE) hold-correlation-report
+
+hold-correlation-report:
+	CORRELATION_VIEW=report CORRELATION_DIR=$(CORRELATION_DIR) CORRELATION_REPORT=$(CORRELATION_REPORT) \
+	  openroad -no_init -exit scripts/hold_correlation.tcl
+	cat $(CORRELATION_REPORT)
+
+# The join on a copy of the lists with one sign-off list cut off in the middle of a line must stop
+HOLD_CORRELATION_FAULT_DIR = $(FLOW_BUILD)/hold_correlation/fault
+
+hold-correlation-fault:
+	[ -s $(CORRELATION_DIR)/flow.txt ] || { echo "hold correlation fault: run make hold-correlation first"; exit 1; }
+	rm -rf $(HOLD_CORRELATION_FAULT_DIR); mkdir -p $(HOLD_CORRELATION_FAULT_DIR)
+	cp $(CORRELATION_DIR)/*.txt $(HOLD_CORRELATION_FAULT_DIR)/
+	size=$$(stat -c %s $(CORRELATION_DIR)/signoff_func_ff.txt); \
+	  head -c $$((size / 2)) $(CORRELATION_DIR)/signoff_func_ff.txt > $(HOLD_CORRELATION_FAULT_DIR)/signoff_func_ff.txt
+	if CORRELATION_VIEW=report CORRELATION_DIR=$(HOLD_CORRELATION_FAULT_DIR) \
+	    CORRELATION_REPORT=$(HOLD_CORRELATION_FAULT_DIR)/report.txt \
+	    openroad -no_init -exit scripts/hold_correlation.tcl > $(HOLD_CORRELATION_FAULT_DIR)/report.out 2>&1; then \
+	  echo "hold correlation fault: the join passed"; exit 1; fi
+	grep -h "hold correlation: .*signoff_func_ff.txt" $(HOLD_CORRELATION_FAULT_DIR)/report.out \
+	  || { echo "hold correlation fault: the join stopped without naming the cut list"; tail -3 $(HOLD_CORRELATION_FAULT_DIR)/report.out; exit 1; }
+	echo "hold correlation fault: caught"
+
 # The abstract against release 1.2's, line by line: pins in order and outline, with the
 # obstructions, which follow the routing, listed but not compared
 abstract-compare: $(FLOW_BUILD)/views/$(TOP).lef

@@ -14,20 +14,7 @@ set block [ord::get_db_block]
 set out [open $::env(CENSUS_OUT) w]
 set margin [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]
 
-proc endpoint_class {term} {
-  set inst [$term getInst]
-  set master [$inst getMaster]
-  set pin [[$term getMTerm] getName]
-  if {[$master isBlock]} { return sram }
-  if {[regexp {^(SDFH|DFF|SDFL|DFFL)} [$master getName]]} {
-    if {$pin eq "SI"} { return scan_in }
-    if {$pin eq "SE"} { return scan_enable }
-    return flop_d
-  }
-  if {[string match DLL* [$master getName]]} { return lockup }
-  if {[string match ICG* [$master getName]]} { return clock_gate }
-  return logic
-}
+source scripts/endpoint_class.tcl
 
 # Hold buffers by what their chains end at
 proc chain_ends {inst} {
