@@ -101,11 +101,11 @@ hold-correlation:
 	printf '%s\n' $(foreach mode,$(CORRELATION_MODES),$(foreach corner,ss tt ff,$(mode):$(corner))) | \
 	  xargs -P $(CORRELATION_JOBS) -n 1 sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
 	    CORRELATION_VIEW=signoff CORRELATION_MODE=$$mode CORRELATION_CORNER=$$corner CORRELATION_DIR=$(CORRELATION_DIR) \
-	    openroad -no_init -threads 1 -exit -log $(CORRELATION_DIR)/signoff_$${mode}_$$corner.log scripts/hold_correlation.tcl \
-	    > /dev/null || { echo "hold correlation: session $$mode at $$corner failed, see its log"; exit 1; }' session \
+	    openroad -no_init -threads 1 -exit scripts/hold_correlation.tcl > $(CORRELATION_DIR)/signoff_$${mode}_$$corner.log 2>&1 \
+	    || { echo "hold correlation: session $$mode at $$corner failed, see its log"; exit 1; }' session \
 	  || { echo "hold correlation: a sign-off session failed"; exit 1; }
-	CORRELATION_VIEW=flow CORRELATION_DIR=$(CORRELATION_DIR) $(OPENROAD) -exit -log $(CORRELATION_DIR)/flow.log \
-	  scripts/hold_correlation.tcl > /dev/null || { echo "hold correlation: the flow session failed, see its log"; exit 1; }
+	CORRELATION_VIEW=flow CORRELATION_DIR=$(CORRELATION_DIR) $(OPENROAD) -exit scripts/hold_correlation.tcl \
+	  > $(CORRELATION_DIR)/flow.log 2>&1 || { echo "hold correlation: the flow session failed, see its log"; exit 1; }
 	$(MAKE) hold-correlation-report
 
 hold-correlation-report:
