@@ -114,20 +114,20 @@ hold-correlation-report:
 	cat $(CORRELATION_REPORT)
 
 # The join on a copy of the lists with one sign-off list cut off in the middle of a line must stop
-HOLD_CORRELATION_FAULT_DIR = $(FLOW_BUILD)/hold_correlation/fault
+CORRELATION_FAULT_DIR = $(CORRELATION_DIR)_fault
 
 hold-correlation-fault:
 	[ -s $(CORRELATION_DIR)/flow.txt ] || { echo "hold correlation fault: run make hold-correlation first"; exit 1; }
-	rm -rf $(HOLD_CORRELATION_FAULT_DIR); mkdir -p $(HOLD_CORRELATION_FAULT_DIR)
-	cp $(CORRELATION_DIR)/*.txt $(HOLD_CORRELATION_FAULT_DIR)/
+	rm -rf $(CORRELATION_FAULT_DIR); mkdir -p $(CORRELATION_FAULT_DIR)
+	cp $(CORRELATION_DIR)/*.txt $(CORRELATION_FAULT_DIR)/
 	size=$$(stat -c %s $(CORRELATION_DIR)/signoff_func_ff.txt); \
-	  head -c $$((size / 2)) $(CORRELATION_DIR)/signoff_func_ff.txt > $(HOLD_CORRELATION_FAULT_DIR)/signoff_func_ff.txt
-	if CORRELATION_VIEW=report CORRELATION_DIR=$(HOLD_CORRELATION_FAULT_DIR) \
-	    CORRELATION_REPORT=$(HOLD_CORRELATION_FAULT_DIR)/report.txt \
-	    openroad -no_init -exit scripts/hold_correlation.tcl > $(HOLD_CORRELATION_FAULT_DIR)/report.out 2>&1; then \
+	  head -c $$((size / 2)) $(CORRELATION_DIR)/signoff_func_ff.txt > $(CORRELATION_FAULT_DIR)/signoff_func_ff.txt
+	if CORRELATION_VIEW=report CORRELATION_DIR=$(CORRELATION_FAULT_DIR) \
+	    CORRELATION_REPORT=$(CORRELATION_FAULT_DIR)/report.txt \
+	    openroad -no_init -exit scripts/hold_correlation.tcl > $(CORRELATION_FAULT_DIR)/report.out 2>&1; then \
 	  echo "hold correlation fault: the join passed"; exit 1; fi
-	grep -h "hold correlation: .*signoff_func_ff.txt" $(HOLD_CORRELATION_FAULT_DIR)/report.out \
-	  || { echo "hold correlation fault: the join stopped without naming the cut list"; tail -3 $(HOLD_CORRELATION_FAULT_DIR)/report.out; exit 1; }
+	grep -h "hold correlation: .*signoff_func_ff.txt" $(CORRELATION_FAULT_DIR)/report.out \
+	  || { echo "hold correlation fault: the join stopped without naming the cut list"; tail -3 $(CORRELATION_FAULT_DIR)/report.out; exit 1; }
 	echo "hold correlation fault: caught"
 
 # The abstract against release 1.2's, line by line: pins in order and outline, with the

@@ -118,6 +118,13 @@ against abstract/release_1_2.lef). `make release` does the same with the sign-of
 `make hold-route-fault`, after a build, runs the hold ECO's routing session on a copy of its first
 pass with one changed net stripped of its guides, and passes only if the session stops on it.
 
+`make hold-correlation`, after a build, times a routed database as the ECO stage does (one session with
+SS, TT and FF) and as sign-off does (one session per mode and corner), and reports for each endpoint
+class how much better the flow reads hold than sign-off and the hold margin that the class needs.
+`CORRELATION_INPUT` names the database (default `10_eco`) and `CORRELATION_SPEF` its extraction.
+`make hold-correlation-fault` runs the join again on a copy of the session lists with one list cut
+short, and passes only if the join stops on it.
+
 eco/ holds the metal-only ECO scripts that built release 1.2, for the next metal change of this
 database: the netlist patch in spare cells (eco/patch.py), routing of the changed nets in rounds with
 every other net held (eco/route_rounds.py), the final stage (eco/finish.py), and eco/eco.mk, which runs
@@ -142,7 +149,7 @@ release 1.1 first and applies the ECO to it) and 155c7b2 for release 2.0.
 | signoff/ | the sign-off configuration, the locked limits, the feed points, the planted faults and the pending list |
 | eco/ | the metal-only ECO scripts: netlist patch in spare cells, routing in rounds around held wiring, final stage |
 | abstract/ | release 1.2's abstract LEF, which later releases' abstracts are compared against |
-| scripts/ | the project's own checks: targets, shift, four-state and MBIST simulations, feed points, spare cells, hold census, scan-enable trees, IR map, integration tables |
+| scripts/ | the project's own checks: targets, shift, four-state and MBIST simulations, feed points, spare cells, hold census and hold correlation, scan-enable trees, IR map, integration tables |
 | tests/ | the netlist simulation benches and the planted faults of the own scripts |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and a record of each run that decided something |
