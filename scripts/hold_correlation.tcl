@@ -282,7 +282,8 @@ puts $report "Each session lists every endpoint whose worst hold slack is at mos
 puts $report "and the flow view reads the endpoints that sign-off lists and it does not without that bound. Optimism is"
 puts $report "flow slack less sign-off slack, so a positive figure is an endpoint that the flow reads better than sign-off."
 puts $report "An endpoint whose worst sign-off path starts at an input port counts as an input port, whatever pin it ends"
-puts $report "at. SI pins are also set against the shift sessions alone (scan in against shift)."
+puts $report "at. SI pins are also set against the shift sessions alone (scan in against shift), and in those rows"
+puts $report "sign-off means shift."
 puts $report ""
 puts $report "Worst hold slack of each session and the endpoints that it lists (ps)"
 puts $report [format "%-10s %18s %18s %18s" session {*}$corners]
