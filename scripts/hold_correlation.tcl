@@ -32,7 +32,9 @@ proc write_endpoints {channel corner paths} {
     set pin [$path pin]
     set start [get_property $path startpoint]
     set kind [expr {[$start is_top_level_port] ? "port" : "register"}]
-    puts $channel [format "%s %.2f %s %s %s %s" $corner [expr {1e12 * [$path slack]}] [pin_class $pin] $kind \
+    set clock [get_property $path startpoint_clock]
+    set clock [expr {$clock eq "NULL" || $clock eq "" ? "-" : [get_property $clock name]}]
+    puts $channel [format "%s %.2f %s %s %s %s %s" $corner [expr {1e12 * [$path slack]}] [pin_class $pin] $kind $clock \
       [get_full_name $pin] [get_full_name $start]]
     lappend names [get_full_name $pin]
   }
@@ -45,7 +47,8 @@ proc pin_class {pin} {
   return [endpoint_class [sta::sta_to_db_pin $pin]]
 }
 
-# {corner {endpoint {slack class start startpoint}}}; slack is "untimed" where no hold check reaches
+# {corner {endpoint {slack class start clock startpoint}}}; slack is "untimed" where no hold check
+# reaches the endpoint, and clock is the launch clock
 proc read_endpoints {file view mode corner} {
   if {![file exists $file]} { fail "$file is missing" }
   if {[file size $file] == 0} { fail "$file is empty" }
@@ -65,13 +68,13 @@ proc read_endpoints {file view mode corner} {
   set number 1
   foreach line [lrange $lines 1 end-1] {
     incr number
-    if {![regexp {^(ss|tt|ff) (-?\d+\.\d\d|untimed) ([a-z_]+) (port|register|-) (\S+) (\S+)$} $line \
-            -> line_corner slack class kind endpoint startpoint]} {
+    if {![regexp {^(ss|tt|ff) (-?\d+\.\d\d|untimed) ([a-z_]+) (port|register|-) (\S+) (\S+) (\S+)$} $line \
+            -> line_corner slack class kind clock endpoint startpoint]} {
       fail "$file line $number can't be read: '$line'"
     }
     if {$view eq "signoff" && $line_corner ne $corner} { fail "$file line $number is at $line_corner" }
     if {[dict exists $found $line_corner $endpoint]} { fail "$file line $number repeats $endpoint" }
-    dict set found $line_corner $endpoint [list $slack $class $kind $startpoint]
+    dict set found $line_corner $endpoint [list $slack $class $kind $clock $startpoint]
   }
   return $found
 }
@@ -175,7 +178,7 @@ if {$view eq "flow"} {
     }
     foreach pin $pins {
       if {[dict exists $timed [get_full_name $pin]]} continue
-      puts $channel [format "%s untimed %s - %s -" $corner [pin_class $pin] [get_full_name $pin]]
+      puts $channel [format "%s untimed %s - - %s -" $corner [pin_class $pin] [get_full_name $pin]]
       incr count
     }
     puts [format "hold correlation: flow at %s, %d endpoints under %s ps, %d more from sign-off (%d untimed)" \
@@ -232,7 +235,7 @@ proc join_views {signoff {only ""} {label ""}} {
   foreach corner $::corners {
     if {[dict exists $signoff $corner]} {
       dict for {endpoint record} [dict get $signoff $corner] {
-        lassign $record slack class kind startpoint mode
+        lassign $record slack class kind clock startpoint mode
         if {$only ne "" && $class ne $only} continue
         set class [expr {$label eq "" ? [class_of $record] : $label}]
         if {![dict exists $::flow $corner $endpoint]} { fail "flow.txt lacks $endpoint at $corner, which sign-off lists" }
@@ -240,9 +243,9 @@ proc join_views {signoff {only ""} {label ""}} {
         if {$flow_slack eq "untimed"} {
           dict lappend stats "$class $corner untimed" [list $slack $endpoint $mode]
         } elseif {$flow_slack > $::bound} {
-          dict lappend stats "$class $corner above" [list [expr {$flow_slack - $slack}] $endpoint $mode $flow_slack $slack]
+          dict lappend stats "$class $corner above" [list [expr {$flow_slack - $slack}] $endpoint $mode $flow_slack $slack $clock]
         } else {
-          dict lappend stats "$class $corner compared" [list [expr {$flow_slack - $slack}] $endpoint $mode $flow_slack $slack]
+          dict lappend stats "$class $corner compared" [list [expr {$flow_slack - $slack}] $endpoint $mode $flow_slack $slack $clock]
         }
       }
     }
@@ -369,9 +372,28 @@ puts $report ""
 puts $report "Largest optimism of each class (compared and flow above)"
 foreach class $order {
   if {![dict exists $largest $class]} continue
-  lassign [dict get $largest $class] optimism endpoint mode flow_slack slack corner
+  lassign [dict get $largest $class] optimism endpoint mode flow_slack slack clock corner
   puts $report [format "%-22s %+7.2f  %s at %s: flow %.2f, sign-off %.2f in %s" [label $class] $optimism $endpoint $corner \
                   $flow_slack $slack $mode]
+}
+
+# The port budgets count from one reference register for each clock, so ports are split by clock
+puts $report ""
+puts $report "Ports by launch clock (compared and flow above, ps)"
+puts $report [format "%-22s %-6s %-6s %8s %8s %8s %8s" class corner clock endpoints mean max min]
+foreach class {input_port output_port} {
+  foreach corner $corners {
+    set groups {}
+    foreach row [concat [entries "$class $corner compared"] [entries "$class $corner above"]] {
+      dict lappend groups [lindex $row 5] [lindex $row 0]
+    }
+    foreach clock [lsort [dict keys $groups]] {
+      set values [dict get $groups $clock]
+      puts $report [format "%-22s %-6s %-6s %8d %8.2f %8.2f %8.2f" [label $class] $corner $clock [llength $values] \
+                      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values] \
+                      [tcl::mathfunc::min {*}$values]]
+    }
+  }
 }
 
 puts $report ""
