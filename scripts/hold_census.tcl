@@ -12,7 +12,6 @@ foreach clock [all_clocks] { set_propagated_clock $clock }
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set out [open $::env(CENSUS_OUT) w]
-set margin [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]
 
 source scripts/endpoint_class.tcl
 
@@ -82,7 +81,7 @@ set rows [dict create]
 set worst [dict create]
 foreach corner {ff ss} {
   foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max $margin] {
+                  -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN_PS)] {
     set pin [$path pin]
     if {[catch {sta::sta_to_db_pin $pin} term] || $term eq "NULL"} {
       set class port
@@ -95,6 +94,14 @@ foreach corner {ff ss} {
     set slack [expr {1e12 * [$path slack]}]
     set capture [expr {1e12 * [$path target_clk_delay]}]
     set skew [expr {-1e12 * [$path clk_skew]}]
+    # A path from an input port starts at its budget's reference register, whose latency the
+    # skew would otherwise leave out and the data delay take in
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port] && [llength [array names ::clock_arrival::chosen $start_clock,*]]} {
+      set reference $::clock_arrival::chosen([lindex [array names ::clock_arrival::chosen $start_clock,*] 0])
+      set launch [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise] $start_clock $corner]
+      set skew [expr {$skew - 1e12 * $launch}]
+    }
     set data [expr {1e12 * [$path data_arrival_time] - ($capture - $skew)}]
     set required [expr {1e12 * [$path margin]}]
     set rest [expr {1e12 * [$path data_required_time] - $capture - $required}]
