@@ -24,3 +24,10 @@ min = 0.015
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# Release 2.1: standard-cell power 10% under release 2.0's. Release 2.0 drew 65.32 mW, of which the
+# macros 57.70 mW and the standard cells 7.63 mW (make power-breakdown on its sign-off run), so the
+# goal is 65.32 less 0.76 mW.
+[[goal]]
+figure = "power_mw"
+max = 64.56
