@@ -20,24 +20,14 @@ foreach net [$block getNets] {
 }
 puts "hold route: guides cleared on $cleared routed nets, [llength $changed] nets to route"
 
-proc pin_count {net} {
-  expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}
-}
 foreach name $changed {
   set net [$block findNet $name]
-  if {[pin_count $net] > 1 && ![llength [$net getGuides]]} {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins > 1 && ![llength [$net getGuides]]} {
     error "hold route: changed net $name has no guides"
   }
 }
 detailed_route -output_drc $reports/10_hold_drc_$pass.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-foreach name $changed {
-  set net [$block findNet $name]
-  if {[pin_count $net] > 1 && [$net getWire] eq "NULL"} {
-    error "hold route: changed net $name has no wire"
-  }
-}
-write_db $::env(FLOW_BUILD)/10_hold_$pass.odb
 
-# The routed result's extraction, for the check sessions that follow
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_BUILD)/10_hold_$pass.spef
+# Routed copy, whose wires flow/hold_wire_check.tcl checks in a session of its own
+write_db $::env(FLOW_BUILD)/10_hold_routed_$pass.odb

@@ -171,7 +171,7 @@ define hold_sessions
 endef
 
 $(FLOW_BUILD)/hold.stamp: $(FLOW_BUILD)/10_eco.odb FORCE
-	$(call write_stamp,$< $(FLOW_BUILD)/10_eco.spef $(wildcard constraints/*.sdc) flow/load_corners.tcl flow/hold_check.tcl flow/hold_eco.tcl flow/hold_route.tcl,$(ROUTE_SETTINGS) $(TT_LIBS) $(HOLD_ECO_TARGET_PS) $(HOLD_ECO_BUFFER) $(HOLD_ECO_PASSES) $(HOLD_MODES) $(DROUTE_END_ITERATION))
+	$(call write_stamp,$< $(FLOW_BUILD)/10_eco.spef $(wildcard constraints/*.sdc) flow/load_corners.tcl flow/hold_check.tcl flow/hold_eco.tcl flow/hold_route.tcl flow/hold_wire_check.tcl,$(ROUTE_SETTINGS) $(TT_LIBS) $(HOLD_ECO_TARGET_PS) $(HOLD_ECO_BUFFER) $(HOLD_ECO_PASSES) $(HOLD_MODES) $(DROUTE_END_ITERATION))
 
 $(FLOW_BUILD)/10_hold.odb: $(FLOW_BUILD)/hold.stamp
 	rm -f $(FLOW_BUILD)/10_hold_*.odb $(FLOW_BUILD)/10_hold_*.spef
@@ -183,6 +183,8 @@ $(FLOW_BUILD)/10_hold.odb: $(FLOW_BUILD)/hold.stamp
 	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_eco_$$pass.log flow/hold_eco.tcl || exit 1; \
 	  HOLD_PASS=$$pass $(call TIME_STAGE,10_hold_route_$$pass) \
 	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_route_$$pass.log flow/hold_route.tcl || exit 1; \
+	  HOLD_PASS=$$pass $(call TIME_STAGE,10_hold_wire_$$pass) \
+	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_wire_$$pass.log flow/hold_wire_check.tcl || exit 1; \
 	  input=10_hold_$$pass; spef=$(FLOW_BUILD)/10_hold_$$pass.spef; \
 	done; \
 	if [ $$clean -eq 0 ]; then \
@@ -194,12 +196,10 @@ $(FLOW_BUILD)/10_hold.odb: $(FLOW_BUILD)/hold.stamp
 	cat $(FLOW_BUILD)/reports/10_hold.txt
 
 # The routing session's guard on a bad input made from pass 1 of this build: a changed net without
-# guides must stop it before routing, with its own message. The guard after routing (a changed net
-# left without a wire) has no such input: nets that the router will not route stop the router
-# itself (runs/release_2_0.rst).
+# guides must stop it before routing, with its own message.
 HOLD_FAULT_DIR := $(FLOW_BUILD)/hold_fault
 
-.PHONY: hold-route-fault
+.PHONY: hold-route-fault hold-wire-fault
 
 hold-route-fault: $(FLOW_BUILD)/10_hold.odb
 	[ -s $(FLOW_BUILD)/10_hold_patch_1.odb ] || { echo "hold route fault: $(FLOW_BUILD)/10_hold_patch_1.odb missing"; exit 1; }
@@ -213,6 +213,39 @@ hold-route-fault: $(FLOW_BUILD)/10_hold.odb
 	grep -h "hold route: changed net .* has no guides" $(HOLD_FAULT_DIR)/hold_route.out \
 	  || { echo "hold route fault: the session stopped without the guard's message"; tail -3 $(HOLD_FAULT_DIR)/hold_route.out; exit 1; }
 	echo "hold route fault: caught"
+
+# The wire check after routing, on pass 1's routed copy as it is (it must pass and write the
+# pass's database and SPEF) and with one changed net's wire removed (it must stop with its own
+# message). The router itself stops on nets that it will not route, so the fault is planted
+# between the router and the check. Builds from before the check had its own session keep the
+# routed copy as 10_hold_1.odb.
+HOLD_WIRE_FAULT_DIR := $(FLOW_BUILD)/hold_wire_fault
+HOLD_ROUTED_1 = $(firstword $(wildcard $(FLOW_BUILD)/10_hold_routed_1.odb) $(FLOW_BUILD)/10_hold_1.odb)
+
+hold-wire-fault: $(FLOW_BUILD)/10_hold.odb
+	[ -s $(HOLD_ROUTED_1) ] || { echo "hold wire fault: $(HOLD_ROUTED_1) missing"; exit 1; }
+	rm -rf $(HOLD_WIRE_FAULT_DIR)
+	for copy in clean fault; do \
+	  mkdir -p $(HOLD_WIRE_FAULT_DIR)/$$copy/hold_1 && cp $(FLOW_BUILD)/hold_1/changed_nets.lst $(HOLD_WIRE_FAULT_DIR)/$$copy/hold_1/ || exit 1; \
+	done
+	cp $(HOLD_ROUTED_1) $(HOLD_WIRE_FAULT_DIR)/clean/10_hold_routed_1.odb
+	FLOW_BUILD=$(HOLD_WIRE_FAULT_DIR)/clean HOLD_PASS=1 $(OPENROAD) -exit -log $(HOLD_WIRE_FAULT_DIR)/clean/hold_wire.log \
+	  flow/hold_wire_check.tcl > $(HOLD_WIRE_FAULT_DIR)/clean/hold_wire.out 2>&1 \
+	  || { echo "hold wire fault: the check failed on the routed copy as it is"; tail -3 $(HOLD_WIRE_FAULT_DIR)/clean/hold_wire.out; exit 1; }
+	[ -s $(HOLD_WIRE_FAULT_DIR)/clean/10_hold_1.odb ] && [ -s $(HOLD_WIRE_FAULT_DIR)/clean/10_hold_1.spef ] \
+	  || { echo "hold wire fault: the check passed without writing the database and SPEF"; exit 1; }
+	grep -h "^hold wire check:" $(HOLD_WIRE_FAULT_DIR)/clean/hold_wire.out
+	echo "hold wire fault: routed copy as it is passed"
+	python3 tests/faults/hold_wire_guard.py $(HOLD_ROUTED_1) \
+	  $(HOLD_WIRE_FAULT_DIR)/fault/hold_1/changed_nets.lst $(HOLD_WIRE_FAULT_DIR)/fault/10_hold_routed_1.odb
+	if FLOW_BUILD=$(HOLD_WIRE_FAULT_DIR)/fault HOLD_PASS=1 $(OPENROAD) -exit -log $(HOLD_WIRE_FAULT_DIR)/fault/hold_wire.log \
+	    flow/hold_wire_check.tcl > $(HOLD_WIRE_FAULT_DIR)/fault/hold_wire.out 2>&1; then \
+	  echo "hold wire fault: the check passed"; exit 1; fi
+	grep -h "hold wire check: changed net .* has no wire" $(HOLD_WIRE_FAULT_DIR)/fault/hold_wire.out \
+	  || { echo "hold wire fault: the check stopped without its own message"; tail -3 $(HOLD_WIRE_FAULT_DIR)/fault/hold_wire.out; exit 1; }
+	[ ! -e $(HOLD_WIRE_FAULT_DIR)/fault/10_hold_1.odb ] \
+	  || { echo "hold wire fault: the check wrote the database although it failed"; exit 1; }
+	echo "hold wire fault: caught"
 
 # Fill, final database, DEF and netlist. FINAL_INPUT=9_droute finishes the routed database
 # itself, for a trial GDS while the ECO stage does not complete.
