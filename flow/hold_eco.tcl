@@ -28,7 +28,8 @@ dict for {pin _} $ends {
   set net [get_nets -of_objects $term]
   insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -load_pins $term -buffer_name hold_eco_${pass}_$count \
     -net_name hold_eco_net_${pass}_$count
-  lappend changed [get_full_name $net] [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  # Database names, which escape the brackets that the timer's names leave bare
+  lappend changed [[sta::sta_to_db_net $net] getName] [[sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]] getName]
   incr count
 }
 
