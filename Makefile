@@ -77,6 +77,20 @@ test-pin-trees: $(FLOW_BUILD)/final.odb
 hold-census: $(FLOW_BUILD)/final.odb
 	HOLD_STAGE=final CENSUS_OUT=$(FLOW_BUILD)/reports/hold_census.txt $(OPENROAD) -exit scripts/hold_census.tcl
 
+# Cell area by class, and power by class from sign-off's power run. An empty CLASS_TREE_LIST
+# serves a database built before the scan_en tree stage.
+CLASS_ODB ?= $(FLOW_BUILD)/final.odb
+CLASS_TREE_LIST ?= $(dir $(CLASS_ODB))scan_enable_tree.txt
+CLASS_LABEL ?= $(CLASS_ODB)
+CLASS_ENV = CLASS_ODB=$(CLASS_ODB) CLASS_TREE_LIST=$(CLASS_TREE_LIST) CLASS_LABEL="$(CLASS_LABEL)"
+
+.PHONY: area-classes power-breakdown
+
+area-classes:
+	mkdir -p $(FLOW_BUILD)/reports
+	$(CLASS_ENV) AREA_OUT=$(FLOW_BUILD)/reports/area_classes.txt AREA_TABLE=$(FLOW_BUILD)/reports/area_classes.tsv \
+	  $(OPENROAD) -exit scripts/area_classes.tcl
+
 # The abstract against release 1.2's, line by line: pins in order and outline, with the
 # obstructions, which follow the routing, listed but not compared
 abstract-compare: $(FLOW_BUILD)/views/$(TOP).lef

@@ -8,6 +8,7 @@ set stage_input [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "7
 set stage_constraints 1
 set ::clock_tree_built 1
 source flow/load_corners.tcl
+source scripts/cell_classes.tcl
 foreach clock [all_clocks] { set_propagated_clock $clock }
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -37,7 +38,7 @@ proc chain_ends {inst} {
   set net [$output getNet]
   foreach term [$net getITerms] {
     if {[$term getIoType] ne "INPUT"} continue
-    if {[string match hold* [[$term getInst] getName]]} {
+    if {[is_hold_buffer [$term getInst]]} {
       lappend ends {*}[chain_ends [$term getInst]]
     } else {
       lappend ends [endpoint_class $term]
@@ -65,7 +66,7 @@ set census [dict create]
 set crossing_census [dict create]
 set buffers {}
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} continue
+  if {![is_hold_buffer $inst]} continue
   lappend buffers [$inst getName]
   set ends [lsort -unique [chain_ends $inst]]
   set class [expr {[llength $ends] == 1 ? [lindex $ends 0] : "mixed"}]
