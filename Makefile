@@ -82,6 +82,7 @@ hold-census: $(FLOW_BUILD)/final.odb
 CLASS_ODB ?= $(FLOW_BUILD)/final.odb
 CLASS_TREE_LIST ?= $(dir $(CLASS_ODB))scan_enable_tree.txt
 CLASS_LABEL ?= $(CLASS_ODB)
+POWER_RUN_LABEL ?= $(SIGNOFF_OUT)
 CLASS_ENV = CLASS_ODB=$(CLASS_ODB) CLASS_TREE_LIST=$(CLASS_TREE_LIST) CLASS_LABEL="$(CLASS_LABEL)"
 
 .PHONY: area-classes power-breakdown
@@ -90,6 +91,15 @@ area-classes:
 	mkdir -p $(FLOW_BUILD)/reports
 	$(CLASS_ENV) AREA_OUT=$(FLOW_BUILD)/reports/area_classes.txt AREA_TABLE=$(FLOW_BUILD)/reports/area_classes.tsv \
 	  $(OPENROAD) -exit scripts/area_classes.tcl
+
+power-breakdown:
+	mkdir -p $(FLOW_BUILD)/reports
+	$(CLASS_ENV) POWER_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef POWER_PORTS=$(SIGNOFF_OUT)/power/ports.sdc \
+	  POWER_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl POWER_CLASSES=$(FLOW_BUILD)/reports/power_classes.tsv \
+	  $(OPENROAD) -exit scripts/power_classes.tcl
+	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_OUT) --classes $(FLOW_BUILD)/reports/power_classes.tsv \
+	  --label "$(CLASS_LABEL)" --run "$(POWER_RUN_LABEL)" > $(FLOW_BUILD)/reports/power_breakdown.txt
+	cat $(FLOW_BUILD)/reports/power_breakdown.txt
 
 # The abstract against release 1.2's, line by line: pins in order and outline, with the
 # obstructions, which follow the routing, listed but not compared

@@ -63,14 +63,35 @@ proc clock_tree_cells {block macro_clock_pin} {
   return $cells
 }
 
-# Buffers that buffer_ports put at switching ports (named input* and output*), each between a
-# port's net and the logic
+# Buffers that buffer_ports put at switching ports (named input* and output*). Hold repair may
+# since have put buffers between a port buffer and its port.
+proc reaches_port {net direction} {
+  for {set step 0} {$step < 20} {incr step} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set next ""
+    if {$direction eq "input"} {
+      set driver [driver_of $net]
+      if {$driver ne "" && [master_kind [[[$driver getInst] getMaster] getName]] eq "buffer"} {
+        set next [[[$driver getInst] findITerm A] getNet]
+      }
+    } else {
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [master_kind [[[$term getInst] getMaster] getName]] eq "buffer"} {
+          set next [[[$term getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} { return 0 }
+    set net $next
+  }
+  return 0
+}
+
 proc is_port_buffer {inst} {
   if {![regexp {^(input|output)[0-9]+$} [$inst getName] -> direction]} { return 0 }
-  set pin [expr {$direction eq "input" ? "A" : "Y"}]
-  set term [$inst findITerm $pin]
-  if {$term eq "NULL" || [$term getNet] eq "NULL" || ![llength [[$term getNet] getBTerms]]} {
-    error "[$inst getName] is named as a port buffer but has no port on its $pin pin"
+  set term [$inst findITerm [expr {$direction eq "input" ? "A" : "Y"}]]
+  if {$term eq "NULL" || [$term getNet] eq "NULL" || ![reaches_port [$term getNet] $direction]} {
+    error "[$inst getName] is named as a port buffer but reaches no port through buffers"
   }
   return 1
 }
