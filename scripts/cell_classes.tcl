@@ -188,14 +188,17 @@ proc classify_cells {block tree_list macro_clock_pin} {
   return $cells
 }
 
-# A spare is in use when its output reaches a cell outside the spares or a port
+# A spare is in use when its output drives a load. The tie cells of a cluster drive its other
+# spares' inputs, so they count only when they drive a cell outside the spares.
 proc spare_in_use {inst} {
+  set tie [string match TIE* [[$inst getMaster] getName]]
   foreach term [$inst getITerms] {
     if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
     set net [$term getNet]
     if {[llength [$net getBTerms]]} { return 1 }
     foreach load [$net getITerms] {
-      if {![string match spare_* [[$load getInst] getName]]} { return 1 }
+      if {![$load isInputSignal]} continue
+      if {!$tie || ![string match spare_* [[$load getInst] getName]]} { return 1 }
     }
   }
   return 0
