@@ -259,4 +259,5 @@ planted faults of the project's own scripts), `views_readback.rst <views_readbac
 stand-alone SDCs and corrected Liberty views read back), `scan_enable_timing.rst
 <scan_enable_timing.rst>`_ (the ``scan_en`` and ``test_mode`` trees timed in capture),
 `shift_hold_crossings.rst <shift_hold_crossings.rst>`_ (the shift stage's buffers on functional
-crossings) and `ir_map.rst <ir_map.rst>`_ (the cause of the worst static drop).
+crossings), `ir_map.rst <ir_map.rst>`_ (the cause of the worst static drop) and `power_area_classes.rst
+<power_area_classes.rst>`_ (power and area by cell class, release 1.2 against release 2.0).

@@ -91,6 +91,7 @@ puts $out "\nPlaced cells are counted without tap cells and fill, as sign-off's 
 close $out
 
 set table [open $::env(AREA_TABLE) w]
+puts $table "# scripts/area_classes.tcl on $label"
 puts $table "class\tmaster\tcells\tarea_um2"
 foreach key [lsort [dict keys $by_master]] {
   lassign [dict get $by_master $key] entry_count entry_area

@@ -19,7 +19,7 @@ def read_table(argument):
         sys.exit(f"area compare: give LABEL=TABLE, not {argument!r}")
     rows = defaultdict(lambda: [0, 0.0])
     with open(path) as stream:
-        reader = csv.reader(stream, delimiter="\t")
+        reader = csv.reader((line for line in stream if not line.startswith("#")), delimiter="\t")
         if next(reader, None) != ["class", "master", "cells", "area_um2"]:
             sys.exit(f"area compare: {path} is not a table of scripts/area_classes.tcl")
         for number, row in enumerate(reader, 2):

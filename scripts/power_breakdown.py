@@ -183,7 +183,7 @@ def main():
         share = f"{100.0 * parts['total'] / standard_w:>9.2f}" if standard else " " * 9
         print(f"{title:<34} {count:>7} {values} {100.0 * parts['total'] / total_w:>7.2f} {share}")
 
-    print(f"Power by class of {args.label or 'the database'}, from sign-off run {args.run or args.signoff}"
+    print(f"Power by class of {args.label or 'the database'}, from {args.run or args.signoff}"
           f" (scripts/power_breakdown.py)")
     print(f"Workload {workload}, mode {mode}, corner {corner}, as sign-off's power check names them.")
     print(f"Sign-off's power_mw is {power_mw:.3f} mW. instances.tsv adds up to {1e3 * (total_w - adder_w):.3f} mW,"
@@ -197,11 +197,12 @@ def main():
     row("  register clock pins (internal)", sums["clock_pin"], counts["register"])
     row("hold buffers", sums["hold_buffer"], counts["hold_buffer"])
     row("registers, clock pins aside", sums["register"], counts["register"])
-    others = ["logic", "port_buffer", "scan_enable", "spare", "tap", "fill"]
+    others = ["logic", "port_buffer", "scan_enable", "spare"]
     row("logic", group(others), sum(counts[cls] for cls in others))
     for cls, title in (("logic", "gates and buffers"), ("port_buffer", "port buffers"), ("scan_enable", "scan_en tree"),
-                       ("spare", "spares"), ("tap", "tap cells"), ("fill", "fill")):
+                       ("spare", "spares")):
         row(f"  {title}", sums[cls], counts[cls])
+    row("tap cells and fill", group(["tap", "fill"]), counts["tap"] + counts["fill"])
     row("standard cells", group([cls for cls in counted if cls not in ("macro", "macro_mw")]),
         sum(counts[cls] for cls in CLASSES if cls != "macro"))
     row("macros", group(["macro", "macro_mw"]), counts["macro"], False)

@@ -142,7 +142,7 @@ release 1.1 first and applies the ECO to it) and 155c7b2 for release 2.0.
 | signoff/ | the sign-off configuration, the locked limits, the feed points, the planted faults and the pending list |
 | eco/ | the metal-only ECO scripts: netlist patch in spare cells, routing in rounds around held wiring, final stage |
 | abstract/ | release 1.2's abstract LEF, which later releases' abstracts are compared against |
-| scripts/ | the project's own checks: targets, shift, four-state and MBIST simulations, feed points, spare cells, hold census, scan-enable trees, IR map, integration tables |
+| scripts/ | the project's own checks: targets, shift, four-state and MBIST simulations, feed points, spare cells, hold census, scan-enable trees, IR map, power and area by cell class, integration tables |
 | tests/ | the netlist simulation benches and the planted faults of the own scripts |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and a record of each run that decided something |
