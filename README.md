@@ -117,6 +117,9 @@ handoff-mbist-sim`) and compares the abstract LEF with release 1.2's (`make abst
 against abstract/release_1_2.lef). `make release` does the same with the sign-off run's release bars.
 `make hold-route-fault`, after a build, runs the hold ECO's routing session on a copy of its first
 pass with one changed net stripped of its guides, and passes only if the session stops on it.
+`make area-classes` and `make power-breakdown` report the cell area of a database and sign-off's
+power by cell class (clock network, hold buffers, registers, logic, macros), the latter from a
+sign-off run's folder (runs/power_area_classes.rst).
 
 eco/ holds the metal-only ECO scripts that built release 1.2, for the next metal change of this
 database: the netlist patch in spare cells (eco/patch.py), routing of the changed nets in rounds with
