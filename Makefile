@@ -63,7 +63,7 @@ own-scripts:
 	$(MAKE) $(AS_BUILT) shift-sim SHIFT_SIM_ODB=$(FLOW_BUILD)/final.odb
 	$(MAKE) $(AS_BUILT) xprop-sim mbist-sim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
 	python3 scripts/check_targets.py --odb $(FLOW_BUILD)/final.odb
-	$(MAKE) $(AS_BUILT) spare-report test-pin-trees hold-census
+	$(MAKE) $(AS_BUILT) spare-report test-pin-trees hold-census area-classes power-breakdown
 	$(MAKE) $(AS_BUILT) views-readback views-sdc-readback handoff-shift-sim handoff-mbist-sim abstract-compare
 
 # scan_en and test_mode trees on sign-off's parasitics: depth, arrivals, slew and hold at SS
@@ -129,6 +129,30 @@ hold-correlation-fault:
 	grep -h "hold correlation: .*signoff_func_ff.txt" $(CORRELATION_FAULT_DIR)/report.out \
 	  || { echo "hold correlation fault: the join stopped without naming the cut list"; tail -3 $(CORRELATION_FAULT_DIR)/report.out; exit 1; }
 	echo "hold correlation fault: caught"
+
+# Cell area by class, and power by class from sign-off's power run. An empty CLASS_TREE_LIST
+# serves a database built before the scan_en tree stage.
+CLASS_ODB ?= $(FLOW_BUILD)/final.odb
+CLASS_TREE_LIST ?= $(dir $(CLASS_ODB))scan_enable_tree.txt
+CLASS_LABEL ?= $(CLASS_ODB)
+POWER_RUN_LABEL ?= $(SIGNOFF_OUT)
+CLASS_ENV = CLASS_ODB=$(CLASS_ODB) CLASS_TREE_LIST=$(CLASS_TREE_LIST) CLASS_LABEL="$(CLASS_LABEL)"
+
+.PHONY: area-classes power-breakdown
+
+area-classes:
+	mkdir -p $(FLOW_BUILD)/reports
+	$(CLASS_ENV) AREA_OUT=$(FLOW_BUILD)/reports/area_classes.txt AREA_TABLE=$(FLOW_BUILD)/reports/area_classes.tsv \
+	  $(OPENROAD) -exit scripts/area_classes.tcl
+
+power-breakdown:
+	mkdir -p $(FLOW_BUILD)/reports
+	$(CLASS_ENV) POWER_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef POWER_PORTS=$(SIGNOFF_OUT)/power/ports.sdc \
+	  POWER_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl POWER_CLASSES=$(FLOW_BUILD)/reports/power_classes.tsv \
+	  $(OPENROAD) -exit scripts/power_classes.tcl
+	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_OUT) --classes $(FLOW_BUILD)/reports/power_classes.tsv \
+	  --label "$(CLASS_LABEL)" --run "$(POWER_RUN_LABEL)" > $(FLOW_BUILD)/reports/power_breakdown.txt
+	cat $(FLOW_BUILD)/reports/power_breakdown.txt
 
 # The abstract against release 1.2's, line by line: pins in order and outline, with the
 # obstructions, which follow the routing, listed but not compared

@@ -117,6 +117,9 @@ handoff-mbist-sim`) and compares the abstract LEF with release 1.2's (`make abst
 against abstract/release_1_2.lef). `make release` does the same with the sign-off run's release bars.
 `make hold-route-fault`, after a build, runs the hold ECO's routing session on a copy of its first
 pass with one changed net stripped of its guides, and passes only if the session stops on it.
+`make area-classes` and `make power-breakdown` report the cell area of a database and sign-off's
+power by cell class (clock network, hold buffers, registers, logic, macros), the latter from a
+sign-off run's folder (runs/power_area_classes.rst).
 
 `make hold-correlation`, after a build, times a routed database as the ECO stage does (one session with
 SS, TT and FF) and as sign-off does (one session per mode and corner), and reports for each endpoint
@@ -149,7 +152,7 @@ release 1.1 first and applies the ECO to it) and 155c7b2 for release 2.0.
 | signoff/ | the sign-off configuration, the locked limits, the feed points, the planted faults and the pending list |
 | eco/ | the metal-only ECO scripts: netlist patch in spare cells, routing in rounds around held wiring, final stage |
 | abstract/ | release 1.2's abstract LEF, which later releases' abstracts are compared against |
-| scripts/ | the project's own checks: targets, shift, four-state and MBIST simulations, feed points, spare cells, hold census and hold correlation, scan-enable trees, IR map, integration tables |
+| scripts/ | the project's own checks: targets, shift, four-state and MBIST simulations, feed points, spare cells, hold census and hold correlation, scan-enable trees, IR map, power and area by cell class, integration tables |
 | tests/ | the netlist simulation benches and the planted faults of the own scripts |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and a record of each run that decided something |
