@@ -486,3 +486,91 @@ this release and the findings from reading release 1.2, each with the test or ru
        fail on a bad input of its own.
      - ``make hold-route-fault``; lvs and parasitics checks of run ``release_2_0_clean``
 
+
+Release 2.1
+===========
+
+Release 2.1 is to keep release 2.0's function, identifiers, outline, pins and pin order and recover
+the power and cells that release 2.0 spent on its margins. The rows below are the findings from
+reading release 2.0 and the changes made for them. "Trial" is run ``trial_2_1`` of
+runs/release_2_1.rst; the release run from a fresh clone has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Hold buffers doubled to 5,387, 2,961 of them on scan hops. The post-route stage repaired every
+       corner to 16 ps, where the internal endpoints read in the flow exactly as in sign-off.
+     - power, area
+     - Post-route hold margin 12 ps, from the measured correlation; lockup latches on the hops that
+       the built trees leave more than 20 ps short; gated subtrees balanced against the ungated
+       registers. A reordering of the chains by clock arrival was tried three ways and made hold
+       worse, and was dropped.
+     - ``make hold-census`` and ``make hold-correlation`` on the trial
+   * - S2
+     - ``u_merge.ev_rate_update``'s D pin showed 474.5 ps of skew at SS. The census took an input
+       port's launch clock as zero, so the figure was the whole capture latency; the real skew
+       against the port's reference register is 77.5 ps, from the ungated tree's delay string and a
+       slow leaf.
+     - record
+     - The census starts port paths at their reference register and lists endpoints under the
+       margin in ps (it had passed seconds). The gate delay cells bring the reference register
+       within 58 ps of the capture in the trial. The leaf is unchanged.
+     - release_2_1/hold_census_release_2_0.txt; path report in runs/release_2_1.rst
+   * - S3
+     - The cell area was only 18 um2 above release 1.2's with 2,668 more hold buffers, untraced.
+     - record
+     - ``make area-classes``: the ``scan_en`` tree's smaller buffers (-92.7 um2) and smaller logic
+       from synthesis in ``u_config`` and lane 1 (-90.5 um2) paid for them.
+     - release_2_1/area_compare.txt
+   * - S4
+     - The repair stages before the hold ECO pick the port budgets' reference register over all
+       their corners, sign-off one corner a session.
+     - margin
+     - Not aligned. Its cost is measured: ``clk`` input ports read 16.3, 11.2 and 8.2 ps better in
+       the flow at SS, TT and FF, and the hold ECO stage buys that back with one buffer an endpoint.
+     - ``make hold-correlation``; reports/10_hold.txt of the trial
+   * - S5
+     - Spares reached 16.1 um against about 15 um asked: the grid dropped its nine points on the
+       flow table's column.
+     - ECO
+     - Staggered grid, points on a macro column moved beside it, clusters added where a row site lies
+       over 14.5 um from a spare; the report judges 15 um with no tolerance.
+     - ``make spare-report``; release 2.0 fails it at 16.1 um
+   * - S6
+     - The hold ECO's guard after routing had never been seen to fail.
+     - layout
+     - The wire check is a session of its own that reads the routed copy, and ``make
+       hold-wire-fault`` removes one changed net's wire from it.
+     - release_2_1/hold_wire_fault.txt
+   * - S7
+     - The clock network draws 55% of the standard-cell power, with every tree buffer a BUFx12 and
+       538 dummy loads.
+     - power
+     - BUFx6f for root, tree and leaves, no dummy loads.
+     - ``make power-breakdown`` on the trial
+   * - S8
+     - The hold ECO stage wrote the timer's net names into its changed-net list, and stopped on a
+       net with brackets in the trial.
+     - layout
+     - The list holds database names.
+     - the trial's hold stage
+   * - S9
+     - In a shift session the clock gates' CLK to GCLK arcs are disabled under the constant scan
+       enable, so the flops behind a gate have no hold check in shift. Their SI hold is checked in
+       func, capture and bist at the same clock.
+     - timing
+     - Open: the shift constraints' treatment of the gates is to be read.
+     - release_2_1/hold_correlation_release_2_0.txt
+   * - S10
+     - The kit's HB1xp67 to HB4xp67 hold buffers are excluded by the ``*xp*`` don't-use pattern.
+     - area
+     - Not used yet. The router reaches all four (200 swapped cells, 0 markers), and HB4xp67 gives
+       2.84 times BUFx2's delay at FF.
+     - release_2_1/hb_pin_access.txt
