@@ -45,8 +45,7 @@ What is open, each written down in the records:
 - Equivalence is proved with `scan_en` and `test_mode` at 0 only.
 - The drc deck runs on sampled windows of the die, and markers of rules that stock ASAP7 blocks break are not judged.
 - Mutants 20 and 106 survive in earlier runs (run `release_1_1`: 29 of 30 and 19 of 20; run `release_1_2`: 29 of 30 and 19 of 20 for the patched RTL of release 1.2); in run `release_2_0` both survive again, 29 of 30 and 19 of 20. Both only add clock pulses behind a clock gate, which the testbench can't see without reaching inside the design. Mutant 20 is set aside by the mutant check's own rule only when its proof finishes in time (runs/mutant_survivors.rst).
-- The hold ECO routing session's guard after routing (a changed net left without a wire) has not been seen to fail on a bad input of its own: the two tried stopped the router first. Its guard before routing is caught by `make hold-route-fault`.
-- Hold repair for release 2.0 roughly doubled the hold buffers against release 1.2, since the post-route stage repairs every corner to 16 ps (runs/release_2_0.rst gives the census).
+- Hold repair for release 2.0 roughly doubled the hold buffers against release 1.2, since the post-route stage repairs every corner to 16 ps (runs/release_2_0.rst gives the census). Release 2.1 is to recover them (below).
 - The flow's multi-corner sessions pick a different reference register for the port budgets than sign-off's one-corner sessions, which made input-port hold paths read 8 ps better in the flow. The hold ECO stage times one corner a session for that reason; the earlier repair stages still see the difference.
 - The ECO scripts of eco/ ran on release 2.0 only through their planted faults; the metal-ECO flow itself was last run in release 1.2.
 - The hand-off views were read back in OpenSTA only.
@@ -117,6 +116,9 @@ handoff-mbist-sim`) and compares the abstract LEF with release 1.2's (`make abst
 against abstract/release_1_2.lef). `make release` does the same with the sign-off run's release bars.
 `make hold-route-fault`, after a build, runs the hold ECO's routing session on a copy of its first
 pass with one changed net stripped of its guides, and passes only if the session stops on it.
+`make hold-wire-fault` runs the hold ECO's wire check (a session of its own after routing) on pass
+1's routed copy as it is and with one changed net's wire removed, and passes only if it passes the
+first and stops on the second (runs/release_2_1/hold_wire_fault.txt).
 `make area-classes` and `make power-breakdown` report the cell area of a database and sign-off's
 power by cell class (clock network, hold buffers, registers, logic, macros), the latter from a
 sign-off run's folder (runs/power_area_classes.rst).
