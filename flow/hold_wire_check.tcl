@@ -24,6 +24,17 @@ foreach name $changed {
 }
 puts "hold wire check: $checked of [llength $changed] changed nets have two or more pins and a wire"
 
+# The router's markers at the end of the pass. The release 2.1 trial's passes ended with 16 and 80,
+# which sign-off's routing and lvs checks then found as shorts.
+set report $::env(FLOW_BUILD)/reports/10_hold_drc_$pass.rpt
+if {![file exists $report]} {
+  error "hold wire check: $report missing"
+}
+set markers [regexp -all -line {^violation type:} [read [open $report]]]
+if {$markers} {
+  error "hold wire check: the router left $markers markers in pass $pass ($report)"
+}
+
 # Copied rather than written again, so that the pass's database is the router's output byte for byte
 file copy -force $::env(FLOW_BUILD)/$stage_input.odb $::env(FLOW_BUILD)/10_hold_$pass.odb
 

@@ -257,7 +257,9 @@ hold-wire-fault: $(FLOW_BUILD)/10_hold.odb
 	[ -s $(HOLD_ROUTED_1) ] || { echo "hold wire fault: $(HOLD_ROUTED_1) missing"; exit 1; }
 	rm -rf $(HOLD_WIRE_FAULT_DIR)
 	for copy in clean fault; do \
-	  mkdir -p $(HOLD_WIRE_FAULT_DIR)/$$copy/hold_1 && cp $(FLOW_BUILD)/hold_1/changed_nets.lst $(HOLD_WIRE_FAULT_DIR)/$$copy/hold_1/ || exit 1; \
+	  mkdir -p $(HOLD_WIRE_FAULT_DIR)/$$copy/hold_1 $(HOLD_WIRE_FAULT_DIR)/$$copy/reports && \
+	    cp $(FLOW_BUILD)/hold_1/changed_nets.lst $(HOLD_WIRE_FAULT_DIR)/$$copy/hold_1/ && \
+	    cp $(FLOW_BUILD)/reports/10_hold_drc_1.rpt $(HOLD_WIRE_FAULT_DIR)/$$copy/reports/ || exit 1; \
 	done
 	cp $(HOLD_ROUTED_1) $(HOLD_WIRE_FAULT_DIR)/clean/10_hold_routed_1.odb
 	FLOW_BUILD=$(HOLD_WIRE_FAULT_DIR)/clean HOLD_PASS=1 $(OPENROAD) -exit -log $(HOLD_WIRE_FAULT_DIR)/clean/hold_wire.log \
