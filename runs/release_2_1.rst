@@ -145,10 +145,10 @@ Hold margins
 From the correlation, the post-route ECO stage now repairs hold to 12 ps (the goal and 2 ps of room)
 instead of 16 ps, and the input ports' offset is left to the hold ECO stage, which times each mode
 and corner in a session of its own as sign-off does. In the trial the ECO stage added 297 and 21
-hold buffers (release 2.0: about 3,000) and the hold ECO stage «hold_eco» more. The flow's earlier
+hold buffers (release 2.0: about 3,000) and the hold ECO stage 21 more. The flow's earlier
 repair stages still pick the reference register over all their corners; the cost of that, measured
 on release 2.0, is the 16.3 ps offset at SS on ``clk`` input ports, which the hold ECO stage's
-passes buy back with one buffer per endpoint (72 in release 2.0, «hold_eco» in the trial).
+passes buy back with one buffer per endpoint (72 in release 2.0, 21 in the trial).
 
 ``u_merge.ev_rate_update``
 ==========================
@@ -189,7 +189,71 @@ spare report now judges reach at 15 um with no tolerance, and fails release 2.0'
 Results
 =======
 
-«results»
+Run ``trial_2_1`` is ``make gds THREADS=8`` in the development build, continued after the two stops
+below, then ``signoff run signoff/olivine_cru.toml -j 8 --record`` (release_2_1/signoff_trial.txt)
+and the project's own scripts. Sign-off gave ``SIGNOFF FAIL``: 26 checks passed, goals 7 of 7
+(power_mw 64.26 against the new goal of 64.56 mW), and three failed, routing, lvs and clocks (see
+Not run or open). So the trial is not signed off, and its figures are not a release's.
+
+.. list-table:: Release 2.0 (run release_2_0_clean) against the trial (run trial_2_1)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Trial 2.1
+   * - Power, of which standard cells (sign-off, SS, storm workload)
+     - 65.32 mW, 7.63 mW
+     - 64.26 mW, 6.57 mW (-13.9%)
+   * - Sign-off's clock, sequential and combinational power
+     - 2.99, 2.08, 2.56 mW
+     - 2.10, 2.12, 2.35 mW
+   * - Standard-cell leakage
+     - 0.79 mW (SLVT 0.32 mW)
+     - 0.66 mW (sign-off's leakage_power_mw less the macros' 1.55 mW)
+   * - Hold buffers (``make hold-census``), of which on scan hops
+     - 5,387, 2,961
+     - 1,970, 553
+   * - Placed cells, cell area
+     - 68,849, 8,511.1 um2
+     - 65,138, 8,132.9 um2
+   * - Clock tree cells (area)
+     - 1,194 (277.4 um2), 538 dummy loads
+     - 1,388 (193.8 um2) with 179 gate delay cells, none
+   * - Lockup latches
+     - 20
+     - 83 (62 for clock skew)
+   * - Clock latency, skew, port skew (sign-off, SS)
+     - 386.0, 114.9, 57.6 ps
+     - 411.4, 64.9, 36.1 ps
+   * - Gate mean arrivals at FF
+     - 196.6 to 249 ps
+     - 220 to 250 ps (tree stage)
+   * - Clock slew at TT (limit 60 ps)
+     - 41.9 ps
+     - 61.6 ps at 5 of 7,335 pins (fails)
+   * - Setup at SS; hold at SS, TT, FF (sign-off, worst mode)
+     - +24.0; +23.4, +17.9, +12.0 ps
+     - +17.4; +20.6, +17.0, +12.0 ps
+   * - SLVT share (targets script)
+     - 6.1%
+     - 4.6% (2,962 of 63,764)
+   * - IR drop (VDD), wire length
+     - 1.30%, 419,929 um
+     - 1.30%, 417,814 um
+   * - Spares: clusters, share, reach
+     - 90, 1.83%, 16.1 um
+     - 98, 2.09%, 14.2 um
+   * - Chains
+     - 451 and 452 flops, longest hop 35.0 um
+     - 451 and 452 flops, longest hop 38.7 um
+   * - ``scan_en``
+     - 5 levels, 614 buffers
+     - 5 levels, 606 cells in the tree's list
+
+The routed layout of the trial is release_2_1/routed_small.png. The flow reports are in
+release_2_1/hold_census_trial.txt, area_classes_trial.txt, area_compare_trial.txt and
+spares_trial.txt. Every target of the release is met by the trial except the clock slew and the
+clean routing, and setup at SS has +17.4 ps against the +15 ps goal.
 
 What failed on the way
 ======================
@@ -204,4 +268,19 @@ What failed on the way
 Not run or open
 ===============
 
-«open»
+* Sign-off's routing and lvs checks fail on 9 shorts and 14 rule items in one window (x 45 to 57
+  um, y 44 to 56 um). The hold ECO's routing passes ended with 16 and 80 markers there, and the
+  stage checked only that every changed net had a wire. ``flow/hold_wire_check.tcl`` now also fails
+  when the router leaves markers, and it stops on the trial's pass 2 report (80 markers). The next
+  build will stop there, so the cause in the hold ECO's routing still has to be found.
+* Clock slew at TT is 61.6 ps on 5 of 7,335 clock pins, on BUFx6f leaves, against 60 ps.
+* The fresh-clone ``make release`` at a named commit, and a sign-off with the release bars, have
+  not been run for release 2.1.
+* The power breakdown, the area table and the hold census of the trial come from its own scripts;
+  ``make power-breakdown`` on the trial was part of the own scripts, whose results are listed in
+  release_2_1/own_scripts_trial.txt as far as they ran.
+* The chain order by clock arrival was tried three ways and rejected (section Scan hops); the
+  kit's HB cells are reachable by the router but not yet used (release_2_1/hb_pin_access.txt).
+* In shift, the flops behind a clock gate have no hold check (hold correlation record); their SI
+  hold is checked in func, capture and bist.
+* ``u_merge.ev_rate_update``'s capture leaf is still the late end of the ungated tree.

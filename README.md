@@ -28,6 +28,22 @@ run `release_2_0`, `make release` in the development build of 790abcf, where the
 last changed (the commits after it change the abstract comparison, records and documents).
 `signoff/pending` is empty. See runs/release_2_0.rst.
 
+**Release 2.1** is in preparation and not signed off. It is to keep release 2.0's function,
+identifiers, outline and pins and recover the cells and power that 2.0 spent on its margins. Its trial
+build (run `trial_2_1`, runs/release_2_1.rst) meets the release's power, hold-buffer, cell, area,
+SLVT, spare, hold and setup targets: standard-cell power 6.57 mW against 7.63 mW (-13.9%), power_mw
+64.26 mW against the new goal of 64.56 mW, 1,970 hold buffers with 553 on scan hops (release 2.0:
+5,387 and 2,961), 65,138 placed cells and 8,132.9 um2, SLVT 4.6%, spares within 14.2 um, setup
++17.4 ps and hold +12.0 ps. Its sign-off fails on three checks, which stand in `signoff/pending`:
+9 shorts that the hold ECO's routing left in one window (routing and lvs), and clock slew of 61.6 ps
+at TT on 5 pins. The fresh-clone release run has not been made.
+
+Since the release 2.0 testbench was locked, `signoff lock` in a worktree of each earlier release
+reports LOCK FAIL for releases 1.0, 1.1 and 1.2, whose own benches differ from the locked one (1.0
+in the bench and its five SRAM models, 1.1 and 1.2 in the bench), and LOCK PASS for release 2.0
+(runs/release_2_1/lock_earlier_releases.txt). That is expected: those releases still build from
+their commits, but their sign-off no longer passes the lock check.
+
 | release | commit | what changed | sign-off run |
 |---|---|---|---|
 | 1.0 | 2d0656b | first signed-off layout | `release_1_0` |
@@ -46,7 +62,7 @@ What is open, each written down in the records:
 - The drc deck runs on sampled windows of the die, and markers of rules that stock ASAP7 blocks break are not judged.
 - Mutants 20 and 106 survive in earlier runs (run `release_1_1`: 29 of 30 and 19 of 20; run `release_1_2`: 29 of 30 and 19 of 20 for the patched RTL of release 1.2); in run `release_2_0` both survive again, 29 of 30 and 19 of 20. Both only add clock pulses behind a clock gate, which the testbench can't see without reaching inside the design. Mutant 20 is set aside by the mutant check's own rule only when its proof finishes in time (runs/mutant_survivors.rst).
 - Hold repair for release 2.0 roughly doubled the hold buffers against release 1.2, since the post-route stage repairs every corner to 16 ps (runs/release_2_0.rst gives the census). Release 2.1 is to recover them (below).
-- The flow's multi-corner sessions pick a different reference register for the port budgets than sign-off's one-corner sessions, which made input-port hold paths read 8 ps better in the flow. The hold ECO stage times one corner a session for that reason; the earlier repair stages still see the difference.
+- The flow's multi-corner sessions pick a different reference register for the port budgets than sign-off's one-corner sessions: `clk` input ports read 16.3, 11.2 and 8.2 ps better in the flow at SS, TT and FF (`make hold-correlation` on release 2.0). The hold ECO stage times one corner a session for that reason; the earlier repair stages still see the difference.
 - The ECO scripts of eco/ ran on release 2.0 only through their planted faults; the metal-ECO flow itself was last run in release 1.2.
 - The hand-off views were read back in OpenSTA only.
 
