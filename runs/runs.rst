@@ -252,6 +252,28 @@ the run did not reach the stage that measures them. Area is the standard-cell ar
      - 0
      - 8,511
      - `release_2_0.rst <release_2_0.rst>`_
+   * - ``release_2_0_rebuild``
+     - 2
+     - release 2.0 rebuilt to GDS from 095dd48 for the measurements of release 2.1 (ECO stage finished by hand after a stop); stage databases md5-equal to release_2_0_clean
+     - 68,849
+     - +24.0 (release_2_0_clean)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 8,511
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - ``trial_2_1``
+     - 2
+     - GDS and sign-off without release bars: FAIL on routing and lvs (9 shorts left by the hold ECO's routing) and clock slew (61.6 ps at TT); BUFx6f tree, gate delay cells, skew lockups, hold margin 12 ps, staggered spares
+     - 65,138
+     - +17.4 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 23 (sign-off routing)
+     - 8,133
+     - `release_2_1.rst <release_2_1.rst>`_
 
 Records that belong to no single flow run: `mutant_survivors.rst <mutant_survivors.rst>`_ (the SRAM
 activity checks and the surviving mutants), `own_scripts_faults.rst <own_scripts_faults.rst>`_ (the
