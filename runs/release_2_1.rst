@@ -207,9 +207,12 @@ Not run or open). So the trial is not signed off, and its figures are not a rele
    * - Sign-off's clock, sequential and combinational power
      - 2.99, 2.08, 2.56 mW
      - 2.10, 2.12, 2.35 mW
-   * - Standard-cell leakage
-     - 0.79 mW (SLVT 0.32 mW)
-     - 0.66 mW (sign-off's leakage_power_mw less the macros' 1.55 mW)
+   * - Clock-tree buffers, register clock pins, hold buffers, logic (``make power-breakdown``)
+     - 2.80, 1.33, 0.10, 2.59 mW
+     - 2.05, 1.36, 0.03, 2.32 mW
+   * - Standard-cell leakage by threshold voltage, L, R, SL
+     - 0.41, 0.06, 0.32 mW (0.79 mW)
+     - 0.39, 0.06, 0.22 mW (0.66 mW)
    * - Hold buffers (``make hold-census``), of which on scan hops
      - 5,387, 2,961
      - 1,970, 553
@@ -276,9 +279,8 @@ Not run or open
 * Clock slew at TT is 61.6 ps on 5 of 7,335 clock pins, on BUFx6f leaves, against 60 ps.
 * The fresh-clone ``make release`` at a named commit, and a sign-off with the release bars, have
   not been run for release 2.1.
-* The power breakdown, the area table and the hold census of the trial come from its own scripts;
-  ``make power-breakdown`` on the trial was part of the own scripts, whose results are listed in
-  release_2_1/own_scripts_trial.txt as far as they ran.
+* The own scripts of the trial are listed in release_2_1/own_scripts_trial.txt
+  (release_2_1/power_breakdown_trial.txt is its power breakdown).
 * The chain order by clock arrival was tried three ways and rejected (section Scan hops); the
   kit's HB cells are reachable by the router but not yet used (release_2_1/hb_pin_access.txt).
 * In shift, the flops behind a clock gate have no hold check (hold correlation record); their SI
