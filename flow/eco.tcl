@@ -43,6 +43,36 @@ source flow/route_report.tcl
 # of hold at FF on an SRAM address pin and +9.3 ps of setup on a lane multiplier path. On the
 # first trial of this stage, rerouting took a config decode net from 312 to 341 ps of slew
 # against the 320 ps limit.)
+# Clock slew at TT, where sign-off limits it to 60 ps on every clock pin. The timer's slew
+# checks here hold no clock limit, and repair_design leaves clock nets alone, so the round
+# finds each clock net with a pin over ECO_CLOCK_SLEW_TARGET_PS at TT itself and gives a
+# buffer that drives it the stronger ECO_CLOCK_UPSIZE_CELL of its own threshold voltage. (The
+# release 2.1 trial reached 61.6 ps on a gated capture leaf of lane 0, driven by a BUFx6f.)
+proc late_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set scene [sta::find_scene $corner]
+  set slews [lmap rf {rise fall} { sta::time_ui_sta [$vertex slew_scenes_string $rf [list $scene] max 0 4] }]
+  return [expr {1e12 * [tcl::mathfunc::max {*}$slews]}]
+}
+proc clock_slew_misses {} {
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set slew [late_slew [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] tt]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst > $::env(ECO_CLOCK_SLEW_TARGET_PS)} {
+      lappend misses [list [$net getName] [$driver getInst] $worst]
+    }
+  }
+  return $misses
+}
+
 proc violated {} {
   set targets [dict create max $::env(ECO_SETUP_TARGET_PS) min $::env(ECO_HOLD_TARGET_PS)]
   set found 0
@@ -54,6 +84,12 @@ proc violated {} {
         set found 1
       }
     }
+  }
+  foreach miss [clock_slew_misses] {
+    lassign $miss net inst slew
+    puts [format "ECO check clock slew at TT: %.1f ps on %s, driven by %s (%s), target %s" $slew $net \
+      [$inst getName] [[$inst getMaster] getName] $::env(ECO_CLOCK_SLEW_TARGET_PS)]
+    set found 1
   }
   return [expr {$found || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
@@ -84,6 +120,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(ECO_TNS_PERCENT) \
   -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Clock nets over the slew target: their driving buffer is made stronger
+foreach miss [clock_slew_misses] {
+  lassign $miss net inst slew
+  set master [$inst getMaster]
+  if {![regexp {^BUF.*_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+    puts "ECO round $round: clock net $net is driven by [$inst getName] ([$master getName]), not a buffer; left as it is"
+    continue
+  }
+  set stronger [[ord::get_db] findMaster [string map [list _L _$vt] $::env(ECO_CLOCK_UPSIZE_CELL)]]
+  if {$stronger eq "NULL" || [$stronger getName] eq [$master getName]} {
+    puts "ECO round $round: clock net $net already has [$master getName]; left as it is"
+    continue
+  }
+  $inst swapMaster $stronger
+  puts [format "ECO round %d: clock net %s at %.1f ps at TT, %s from %s to %s" $round $net $slew \
+    [$inst getName] [$master getName] [$stronger getName]]
+}
 
 # Only new and resized cells move in legalization; the others are locked around it
 set locked {}

@@ -8,6 +8,13 @@ set changed [split [string trim [read [open $::env(FLOW_BUILD)/hold_$pass/change
 if {![llength $changed]} {
   error "hold wire check: no changed nets listed for pass $pass"
 }
+# Neighbours that the routing rounds ripped up and routed again (flow/hold_route.tcl)
+set ripup_list $::env(FLOW_BUILD)/hold_$pass/ripup_nets.lst
+if {[file exists $ripup_list]} {
+  set ripup [split [string trim [read [open $ripup_list]]] \n]
+  puts "hold wire check: [llength $ripup] ripped-up neighbours checked with the changed nets"
+  lappend changed {*}$ripup
+}
 set checked 0
 foreach name $changed {
   set net [$block findNet $name]

@@ -144,8 +144,10 @@ ECO_HOLD_TARGET_PS := 12
 ECO_SETUP_MARGIN_PS := 30
 ECO_HOLD_MARGIN_PS := 12
 ECO_TNS_PERCENT := 100
-ECO_SETTINGS = $(ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT) $(ECO_SETUP_TARGET_PS) $(ECO_HOLD_TARGET_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_TNS_PERCENT)
-export RCX_RULES ECO_ROUNDS ECO_SLEW_MARGIN_PCT ECO_SETUP_TARGET_PS ECO_HOLD_TARGET_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_TNS_PERCENT
+ECO_CLOCK_SLEW_TARGET_PS := 55
+ECO_CLOCK_UPSIZE_CELL := BUFx12f_ASAP7_75t_L
+ECO_SETTINGS = $(ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT) $(ECO_SETUP_TARGET_PS) $(ECO_HOLD_TARGET_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_TNS_PERCENT) $(ECO_CLOCK_SLEW_TARGET_PS) $(ECO_CLOCK_UPSIZE_CELL)
+export RCX_RULES ECO_ROUNDS ECO_SLEW_MARGIN_PCT ECO_SETUP_TARGET_PS ECO_HOLD_TARGET_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_TNS_PERCENT ECO_CLOCK_SLEW_TARGET_PS ECO_CLOCK_UPSIZE_CELL
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/9_droute.odb FORCE
 	$(call write_stamp,$< $(FLOW_SDC_INPUTS) $(ROUTE_LOAD) flow/eco.tcl flow/eco_route.tcl $(RCX_RULES),$(ROUTE_SETTINGS) $(TT_LIBS) $(REPAIR_SETTINGS) $(DROUTE_END_ITERATION) $(ECO_SETTINGS))
@@ -182,7 +184,11 @@ HOLD_ECO_TARGET_PS := 12
 HOLD_ECO_BUFFER := BUFx2_ASAP7_75t_R
 HOLD_ECO_PASSES := 3
 HOLD_MODES := func shift capture bist
-export HOLD_ECO_TARGET_PS HOLD_ECO_BUFFER
+# Routing rounds of a pass: each later round frees the neighbours that the markers of the one
+# before name, and the signal nets of the cells within HOLD_RIPUP_REACH_UM of them
+HOLD_ROUTE_ROUNDS := 4
+HOLD_RIPUP_REACH_UM := 1.0
+export HOLD_ECO_TARGET_PS HOLD_ECO_BUFFER HOLD_RIPUP_REACH_UM
 
 .PHONY: hold-eco
 
@@ -202,7 +208,7 @@ define hold_sessions
 endef
 
 $(FLOW_BUILD)/hold.stamp: $(FLOW_BUILD)/10_eco.odb FORCE
-	$(call write_stamp,$< $(FLOW_BUILD)/10_eco.spef $(wildcard constraints/*.sdc) flow/load_corners.tcl flow/hold_check.tcl flow/hold_eco.tcl flow/hold_route.tcl flow/hold_wire_check.tcl,$(ROUTE_SETTINGS) $(TT_LIBS) $(HOLD_ECO_TARGET_PS) $(HOLD_ECO_BUFFER) $(HOLD_ECO_PASSES) $(HOLD_MODES) $(DROUTE_END_ITERATION))
+	$(call write_stamp,$< $(FLOW_BUILD)/10_eco.spef $(wildcard constraints/*.sdc) flow/load_corners.tcl flow/hold_check.tcl flow/hold_eco.tcl flow/hold_route.tcl flow/hold_wire_check.tcl,$(ROUTE_SETTINGS) $(TT_LIBS) $(HOLD_ECO_TARGET_PS) $(HOLD_ECO_BUFFER) $(HOLD_ECO_PASSES) $(HOLD_MODES) $(DROUTE_END_ITERATION) $(HOLD_ROUTE_ROUNDS) $(HOLD_RIPUP_REACH_UM))
 
 $(FLOW_BUILD)/10_hold.odb: $(FLOW_BUILD)/hold.stamp
 	rm -f $(FLOW_BUILD)/10_hold_*.odb $(FLOW_BUILD)/10_hold_*.spef
@@ -212,8 +218,15 @@ $(FLOW_BUILD)/10_hold.odb: $(FLOW_BUILD)/hold.stamp
 	  if [ -z "$$(cat $(FLOW_BUILD)/hold_$$pass/*_*.txt)" ]; then clean=1; break; fi; \
 	  HOLD_INPUT=$$input HOLD_PASS=$$pass $(call TIME_STAGE,10_hold_eco_$$pass) \
 	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_eco_$$pass.log flow/hold_eco.tcl || exit 1; \
-	  HOLD_PASS=$$pass $(call TIME_STAGE,10_hold_route_$$pass) \
-	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_route_$$pass.log flow/hold_route.tcl || exit 1; \
+	  for round in $$(seq 1 $(HOLD_ROUTE_ROUNDS)); do \
+	    before=$$(cat $(FLOW_BUILD)/hold_$$pass/ripup_nets.lst 2>/dev/null | wc -l); \
+	    HOLD_PASS=$$pass HOLD_ROUND=$$round $(call TIME_STAGE,10_hold_route_$${pass}_$$round) \
+	      $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_route_$${pass}_$$round.log flow/hold_route.tcl || exit 1; \
+	    markers=$$(grep -c "^violation type:" $(FLOW_BUILD)/reports/10_hold_drc_$$pass.rpt); \
+	    after=$$(cat $(FLOW_BUILD)/hold_$$pass/ripup_nets.lst 2>/dev/null | wc -l); \
+	    echo "hold route: pass $$pass round $$round, $$markers markers, $$after neighbours ripped up"; \
+	    [ "$$markers" -eq 0 ] && break; [ "$$after" -eq "$$before" ] && break; \
+	  done; \
 	  HOLD_PASS=$$pass $(call TIME_STAGE,10_hold_wire_$$pass) \
 	    $(OPENROAD) -exit -log $(FLOW_BUILD)/10_hold_wire_$$pass.log flow/hold_wire_check.tcl || exit 1; \
 	  input=10_hold_$$pass; spef=$(FLOW_BUILD)/10_hold_$$pass.spef; \
