@@ -112,6 +112,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The scan_en tree stays as its stage built it: the nets that its port buffer and its buffers
+# drive are dont_touch during the repair. (Round 2 of the first release 2.1 build buffered one
+# of them, wire15369, which its own margin of ECO_SLEW_MARGIN_PCT asked for, and the check of
+# the tree, make test-pin-trees, then failed.)
+set tree_nets {}
+foreach line [split [string trim [read [open $::env(FLOW_BUILD)/scan_enable_tree.txt]]] \n] {
+  set inst [$block findInst [lindex $line 0]]
+  if {$inst eq "NULL"} {
+    error "ECO: scan_en tree cell [lindex $line 0] not found"
+  }
+  set net [[$inst getFirstOutput] getNet]
+  lappend tree_nets [get_nets [$net getName]]
+}
+set_dont_touch $tree_nets
+puts "ECO round $round: [llength $tree_nets] nets of the scan_en tree held dont_touch in the repair"
+
 global_route -start_incremental
 set_dont_use *_ASAP7_75t_SL
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
@@ -138,6 +154,8 @@ foreach miss [clock_slew_misses] {
   puts [format "ECO round %d: clock net %s at %.1f ps at TT, %s from %s to %s" $round $net $slew \
     [$inst getName] [$master getName] [$stronger getName]]
 }
+
+unset_dont_touch $tree_nets
 
 # Only new and resized cells move in legalization; the others are locked around it
 set locked {}
