@@ -43,7 +43,7 @@ source flow/route_report.tcl
 # of hold at FF on an SRAM address pin and +9.3 ps of setup on a lane multiplier path. On the
 # first trial of this stage, rerouting took a config decode net from 312 to 341 ps of slew
 # against the 320 ps limit.)
-# Clock slew at TT, where sign-off limits it to 60 ps on every clock pin. The timer's slew
+# Clock slew at TT, where sign-off limits it to 60 ps at every clock sink. The timer's slew
 # checks here hold no clock limit, and repair_design leaves clock nets alone, so the round
 # finds each clock net with a pin over ECO_CLOCK_SLEW_TARGET_PS at TT itself and gives a
 # buffer that drives it the stronger ECO_CLOCK_UPSIZE_CELL of its own threshold voltage. (The
@@ -63,6 +63,12 @@ proc clock_slew_misses {} {
     set worst 0
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
+      # Sinks only: the clock pins of registers, latches and macros, where sign-off limits
+      # the slew. The inputs of tree buffers and clock gates are left out. (Counted there too in
+      # build_2_1a, they took four level-2 tree buffers, whose nets run far to the macros' clock
+      # buffers, to BUFx12f; the skew at SS was 77.4 ps against the trial's 64.9, and the hold
+      # buffers 2,007 against 1,970.)
+      if {[regexp {^(BUF|ICG|INV)} [[[$term getInst] getMaster] getName]]} continue
       set slew [late_slew [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] tt]
       if {$slew > $worst} { set worst $slew }
     }
