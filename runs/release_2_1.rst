@@ -258,6 +258,45 @@ release_2_1/hold_census_trial.txt, area_classes_trial.txt, area_compare_trial.tx
 spares_trial.txt. Every target of the release is met by the trial except the clock slew and the
 clean routing, and setup at SS has +17.4 ps against the +15 ps goal.
 
+Build 2.1a: the trial's three failures
+======================================
+
+Run ``build_2_1a`` is ``make gds THREADS=8`` on a new machine from an empty build folder
+(synthesis to the tree stage at 966e8b8, the rest at 32612ac, whose stamps hold the same inputs
+for those stages), then ``signoff run signoff/olivine_cru.toml -j 8 -D flow=build/flow --record``
+and the project's own scripts. Two changes of 32612ac go after the trial's failures:
+
+* The hold ECO's routing runs in rounds (``flow/hold_route.tcl``, HOLD_ROUTE_ROUNDS 4). A round
+  that leaves markers names the nets in them and the signal nets of every cell within 1 um of them,
+  and the next round routes them again with the changed nets, from the pass's patched database. In
+  this build both passes (25 and 4 hold buffers) routed with 0 markers in their first round, pass 1
+  only at iteration 57 of 64. So the rounds were exercised by a probe on pass 1 with round 1 cut to
+  3 iterations: 4 markers, all at hold buffers, three in the trial's window near x 44 to 57 um, y 41
+  to 54 um; round 2 freed 158 neighbours and ended with 0 markers, and the wire check passed on all
+  208 nets (release_2_1/hold_ripup_probe.txt).
+* The ECO rounds give a clock buffer whose net has a pin over 55 ps at TT a BUFx12f. In this build
+  the check counted every input pin on a clock net, and round 1 upsized 8 buffers, four of them at
+  level 2 of the register tree, whose nets run far to the macros' clock buffers.
+
+Sign-off (release_2_1/signoff_build_2_1a.txt; the figures below are from its report.json): routing, lvs
+and clocks failed only because the trial's three pending rows had nothing left under them (0 shorts,
+0 router violations, clock slew 57.4 ps at TT); the rows are removed. The faults check failed: the
+clean run of fault ``scan_enable_extra_buffer`` (``make test-pin-trees``) found repair buffer
+``wire15369`` inside the ``scan_en`` tree, which ECO round 2's ``repair_design`` added on a tree net
+(6 buffer levels instead of 5). ``make area-classes`` and ``make power-breakdown`` refuse the same
+cell, so they gave no figures for this build. Goals 7 of 7: setup +21.2 ps at SS, hold +12.0, +17.2
+and +23.0 ps at FF, TT and SS, power_mw 64.26 mW, IR drop 1.30%, cell area 8,136.5 um2, 65,175
+placed cells. Own scripts: shift simulation 16 of 16 chains, XPROP and MBIST (clean and planted
+stuck bit) on the final netlist, targets 26 of 26 (SLVT 4.4%, 2,806 of 63,801), spares within 14.2
+um. ``make hold-census``: 2,007 hold buffers, 574 on scan hops (scan_in 573, lockup 1), which misses
+the target of at most 2,000; the clock skew at SS was 77.4 ps against the trial's 64.9.
+
+Two fixes followed, each committed before the next build: the ECO stage holds the ``scan_en``
+tree's nets dont_touch during its repair (d4d5462), and its clock-slew check counts only clock sinks,
+the pins of registers, latches and macros where sign-off limits slew, so that tree buffers above the
+leaves keep their size (4d0eae6). The build of 4d0eae6 (run ``build_2_1b``) was started from the
+ECO stage and had not finished when this record was written, so neither fix has been measured.
+
 What failed on the way
 ======================
 
@@ -271,12 +310,9 @@ What failed on the way
 Not run or open
 ===============
 
-* Sign-off's routing and lvs checks fail on 9 shorts and 14 rule items in one window (x 45 to 57
-  um, y 44 to 56 um). The hold ECO's routing passes ended with 16 and 80 markers there, and the
-  stage checked only that every changed net had a wire. ``flow/hold_wire_check.tcl`` now also fails
-  when the router leaves markers, and it stops on the trial's pass 2 report (80 markers). The next
-  build will stop there, so the cause in the hold ECO's routing still has to be found.
-* Clock slew at TT is 61.6 ps on 5 of 7,335 clock pins, on BUFx6f leaves, against 60 ps.
+* The trial's shorts (hold ECO routing) and clock slew at TT are gone in build_2_1a (section Build
+  2.1a), but that build fails the faults check (a repair buffer in the ``scan_en`` tree) and the
+  hold-buffer target (2,007). The fixes of d4d5462 and 4d0eae6 have not been measured.
 * The fresh-clone ``make release`` at a named commit, and a sign-off with the release bars, have
   not been run for release 2.1.
 * The own scripts of the trial are listed in release_2_1/own_scripts_trial.txt

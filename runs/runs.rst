@@ -274,6 +274,17 @@ the run did not reach the stage that measures them. Area is the standard-cell ar
      - 23 (sign-off routing)
      - 8,133
      - `release_2_1.rst <release_2_1.rst>`_
+   * - ``build_2_1a``
+     - 2
+     - GDS and sign-off without release bars: FAIL on faults (repair buffer wire15369 in the scan_en tree); 0 shorts, clock slew 57.4 ps at TT; 2,007 hold buffers
+     - 65,175
+     - +21.2 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 (sign-off routing)
+     - 8,137
+     - `release_2_1.rst <release_2_1.rst>`_
 
 Records that belong to no single flow run: `mutant_survivors.rst <mutant_survivors.rst>`_ (the SRAM
 activity checks and the surviving mutants), `own_scripts_faults.rst <own_scripts_faults.rst>`_ (the

@@ -30,13 +30,14 @@ last changed (the commits after it change the abstract comparison, records and d
 
 **Release 2.1** is in preparation and not signed off. It is to keep release 2.0's function,
 identifiers, outline and pins and recover the cells and power that 2.0 spent on its margins. Its trial
-build (run `trial_2_1`, runs/release_2_1.rst) meets the release's power, hold-buffer, cell, area,
-SLVT, spare, hold and setup targets: standard-cell power 6.57 mW against 7.63 mW (-13.9%), power_mw
-64.26 mW against the new goal of 64.56 mW, 1,970 hold buffers with 553 on scan hops (release 2.0:
-5,387 and 2,961), 65,138 placed cells and 8,132.9 um2, SLVT 4.6%, spares within 14.2 um, setup
-+17.4 ps and hold +12.0 ps. Its sign-off fails on three checks, which stand in `signoff/pending`:
-9 shorts that the hold ECO's routing left in one window (routing and lvs), and clock slew of 61.6 ps
-at TT on 5 pins. The fresh-clone release run has not been made.
+build (run `trial_2_1`, runs/release_2_1.rst) met the power, cell, area, SLVT, spare, hold and setup
+targets (standard-cell power 6.57 mW against 7.63 mW, -13.9%; 1,970 hold buffers, 553 on scan hops)
+and failed sign-off on shorts left by the hold ECO's routing and on clock slew at TT. Build
+`build_2_1a` (same record) routes the hold ECO in rounds and upsizes clock buffers over 55 ps at TT:
+its sign-off has 0 shorts and 57.4 ps of clock slew, setup +21.2 ps and hold +12.0 ps, but it fails
+the faults check on a repair buffer that the ECO stage put in the `scan_en` tree, and it has 2,007
+hold buffers, over the target of 2,000. The fixes for both are committed and not yet measured; the
+fresh-clone release run has not been made.
 
 Since the release 2.0 testbench was locked, `signoff lock` in a worktree of each earlier release
 reports LOCK FAIL for releases 1.0, 1.1 and 1.2, whose own benches differ from the locked one (1.0
