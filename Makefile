@@ -11,10 +11,10 @@ export THREADS
 
 include flow/flow.mk
 
-.PHONY: help model-test bench early targets ci signoff release power-sources spare-report
+.PHONY: help model-test bench bridge-reset bridge-reset-fault early targets ci signoff release power-sources spare-report
 
 help:
-	@echo "make ci        checks that CI runs: lock, design, bench, mutants, coverage, flow to detailed placement, early sign-off, targets"
+	@echo "make ci        checks that CI runs: lock, design, bench, mutants, coverage, bridge reset test and its fault, flow to detailed placement, early sign-off, targets"
 	@echo "make place     synthesis through detailed placement"
 	@echo "make gds       on through the clock trees, shift-mode hold, the scan_en tree, routing, the ECO stage and fill to the GDS"
 	@echo "make signoff   full rebuild to GDS, the sign-off run, the project's own scripts and the hand-off views"
@@ -36,7 +36,22 @@ early: $(FLOW_PLACE_ODB)
 targets: $(FLOW_PLACE_ODB)
 	python3 scripts/check_targets.py --odb $(FLOW_PLACE_ODB)
 
-ci: model-test bench early targets
+# Core reset against a bridge transfer in flight, with clock gates closing ahead of the flops
+bridge-reset: | $(BUILD)
+	scripts/bridge_reset_sim.sh $(BUILD)/bridge_reset
+
+# The same run on a copy of cru_config that takes the asynchronous core reset as data must fail
+# with an OKAY answer to a transfer that the reset cut off.
+bridge-reset-fault: | $(BUILD)
+	mkdir -p $(BUILD)/bridge_reset_fault
+	python3 tests/faults/bridge_async_reset.py rtl/cru_config.sv $(BUILD)/bridge_reset_fault/cru_config.sv
+	if scripts/bridge_reset_sim.sh $(BUILD)/bridge_reset_fault $(BUILD)/bridge_reset_fault/cru_config.sv; then \
+	  echo "bridge reset fault: the run passed"; exit 1; fi
+	grep -q '^BRIDGE RESET MISS .* answer OKAY depth 3 data 0c2a0200' $(BUILD)/bridge_reset_fault/bridge_reset.log \
+	  || { echo "bridge reset fault: no OKAY answer with the previous access's data"; exit 1; }
+	echo "bridge reset fault: caught"
+
+ci: model-test bench bridge-reset bridge-reset-fault early targets
 
 # Supply feed points at the bumps, generated from the final database. The committed copy
 # in signoff/ is what sign-off reads; it must equal the one written from this build.

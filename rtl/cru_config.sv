@@ -4,6 +4,8 @@
 // copied into core registers in that cycle, so that the access runs from the copy.
 // Register accesses complete in the next cycle and index commands when the index
 // port acknowledges, and the acknowledge toggle returns with the response held.
+// The bridge sees the core and fabric resets through one flop each, so that the
+// acknowledge, the response and the request copy all take a reset on the same edge.
 module cru_config #(
   parameter int LANES = 2
 ) (
@@ -122,17 +124,27 @@ module cru_config #(
   logic [2:0] floor_hits;
   logic chain_error_seen;
   logic sweep_last;
+  logic fabric_reset_seen;
+
+  // The resets assert asynchronously. The bridge's registers that they do not
+  // clear (the acknowledge, the response, the request copy, busy's set) take
+  // them only through these flops.
+  // core_in_reset is also the copy that STATUS reads.
+  always_ff @(posedge clk) begin
+    core_in_reset <= core_rst;
+    fabric_reset_seen <= fabric_rst;
+  end
 
   // request from the fabric side
   cru_sync u_request_sync (
     .clk(clk),
-    .rst(fabric_rst),
+    .rst(fabric_reset_seen),
     .d(bridge_request),
     .q(request_sync)
   );
 
   assign pending = request_sync != bridge_acknowledge;
-  assign accept = pending && !busy && !core_rst && !fabric_rst;
+  assign accept = pending && !busy && !core_in_reset && !fabric_reset_seen;
 
   // request copy
   cru_clock_gate u_copy_gate (
@@ -150,16 +162,16 @@ module cru_config #(
 
   // access from the copy
   assign execute = busy && !index_pending;
-  assign serve = execute && port_enable;
+  assign serve = execute && port_enable && !core_in_reset;
   assign register_write = serve && copy_write && mapped;
   assign launch = register_write && copy_address == ADDRESS_INDEX_CMD && (copy_wdata == COMMAND_INSTALL || copy_wdata == COMMAND_READ);
   assign index_done = index_pending && (cfg_index_ack || bist_active);
   assign finish = (execute && !launch) || index_done;
   assign response_error = (execute && !serve) || (execute && !mapped) || (index_pending && !cfg_index_ack);
 
-  // A core reset answers a pending request at once with ERROR, so that a transfer
-  // in flight on the fabric side completes.
-  assign respond = core_rst ? pending : finish;
+  // A core reset answers a pending request with ERROR in the cycle after the bridge
+  // sees it, so that a transfer in flight on the fabric side completes.
+  assign respond = core_in_reset ? pending : finish;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -188,7 +200,7 @@ module cru_config #(
   // The acknowledge copies the request instead of toggling, so an access that
   // finishes after a fabric reset leaves it at the cleared value.
   always_ff @(posedge clk) begin
-    if (fabric_rst) begin
+    if (fabric_reset_seen) begin
       bridge_acknowledge <= 1'b0;
     end else if (respond) begin
       bridge_acknowledge <= request_sync;
@@ -196,7 +208,7 @@ module cru_config #(
   end
 
   always_ff @(posedge clk) begin
-    if (fabric_rst) begin
+    if (fabric_reset_seen) begin
       bridge_ready <= 1'b0;
     end else if (!busy) begin
       bridge_ready <= 1'b1;
@@ -211,7 +223,7 @@ module cru_config #(
     .rst(1'b0),
     .scan_en(scan_en),
     .load(respond),
-    .d({core_rst || response_error, read_value}),
+    .d({core_in_reset || response_error, read_value}),
     .q({bridge_error, bridge_rdata})
   );
 
@@ -473,10 +485,6 @@ module cru_config #(
       end
       port_enable <= !bist_start && !bist_active && (!sweep_active || sweep_last);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    core_in_reset <= core_rst;
   end
 
   // datapath reset
