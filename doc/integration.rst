@@ -636,7 +636,7 @@ falling edge of ``tck``.
    * - 0b0001
      - IDCODE
      - 32
-     - 0x1C2A_0001, selected in Test-Logic-Reset
+     - 0x3C2A_0001 in release 2.0, selected in Test-Logic-Reset
    * - 0b1000
      - MBIST_CTRL
      - 1

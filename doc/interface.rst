@@ -220,7 +220,8 @@ Streams
 =======
 
 A stream transfers on a rising edge of ``clk`` at which valid and ready are both high. The block reads
-input data only in a transfer cycle. The readies and valids that the block drives come from registers,
+input data only in a transfer cycle. A source may change its data or lower valid before the transfer.
+The readies and valids that the block drives come from registers,
 gated only with the reset at the port, and none of them depends combinationally on a stream input.
 Once the block raises ``release_valid`` or ``rate_update_valid``, valid and data stay unchanged until
 the transfer. The exceptions are a core reset and the start of an MBIST run, which drop both east
@@ -247,6 +248,8 @@ valids at once and discard what they offered.
    * - rate updates
      - core in reset, sweep running, MBIST lock, or no record
      - at most one a cycle
+
+The ingress registers hold two notifications and two enqueue events, the port registers included.
 
 While ``release_ready`` is low, at most three releases wait in the block, the one offered at the port
 and two behind it, and the pacer pops nothing more. Each keeps the fields of its pop, so its slot
@@ -660,8 +663,9 @@ Where requests meet
      - The bit stays set. After a write in an earlier cycle the chain error sets the bit again, and a
        write in a later cycle clears it.
    * - An AHB access during a core reset, the sweep or an MBIST lock
-     - ERROR, except a STATUS read, which gets OKAY. A transfer in flight when the core reset
-       asserts ends with ERROR.
+     - ERROR, except a transfer to STATUS, which gets OKAY. A transfer in flight when the core reset
+       asserts ends with ERROR. The core half of the bridge takes the reset on the first ``clk`` edge
+       after it asserts, and a register access that completes on that edge keeps its OKAY.
    * - An AHB access during a fabric reset
      - Not taken. ``ahb_hreadyout`` is high and the slave is idle.
    * - An AHB access in the first cycle after the fabric reset ends

@@ -503,12 +503,14 @@ A key whose flows are in the head bucket of its chain therefore reaches the rate
 costs two cycles (access in cycle 4, capture in 5, decode in 6), and a key in the second bucket of its
 chain reaches the port in 11 cycles. Every further hop adds two, and a key whose first matching bucket
 is h hops from the head has its first record in the port register 9 + 2h cycles after the quench port
-register. We call this the latency under index contention, since the other keys of the chain hold the
-index for those cycles.
+register. The requirements' limit of 11 cycles without contention applies to a key whose first matching
+bucket heads its chain, which takes 9. A key further down its chain waits two cycles for each bucket
+ahead of it.
 
 The walker visits all buckets of the chain and deals the flows of each matching bucket. A walk is cut
 after 511 hops (512 buckets visited), the longest chain that has no cycle, and the notification is
-counted as a chain error. From release 1.2 the same event also sets the sticky EVENTS bit, so a driver
+counted as a chain error. A chain whose 512th bucket has next_valid = 0 ends there and is no chain
+error. From release 1.2 the same event also sets the sticky EVENTS bit, so a driver
 learns of it from one register. The 512th bucket is still dealt if it matches. A notification that
 matches no bucket of its chain makes no cut and is counted as no-match. A walk that is cut without
 finding a match counts as both. In a chain with a cycle, a matching bucket inside the cycle is dealt
@@ -554,7 +556,7 @@ Throughput and record order
 A lane grants at most one cut a cycle over all its banks, and a cut uses its bank's port in its read
 cycle c and its write cycle c + 3. Without pacer bookings, a cut therefore waits only when its bank
 was read exactly three cycles earlier. A lane streams one cut a cycle while its cuts alternate between
-two banks. Into a single bank it can issue three reads before the three write-backs take the port, so
+two banks, for as many cuts as it holds credits. Into a single bank it can issue three reads before the three write-backs take the port, so
 it averages one cut every two cycles. A bucket of eight flows spread evenly over four lanes gives each
 lane two cuts, read in cycles 5 and 6 and written in 8 and 9, and the bucket is written in five
 cycles. At two lanes each lane gets four cuts and the bucket takes seven cycles. A bucket whose flows
@@ -564,7 +566,8 @@ The rate-update port carries one record a cycle. A bucket's eight records leave 
 and a sustained storm is limited to one cut a cycle, whatever LANES is. The records drain through the
 merge FIFO, which holds 16 records, two full buckets. Each lane holds 16 / LANES credits of that FIFO
 (four each at four lanes, eight at two, and 6, 5 and 5 at three). A lane spends a credit when it grants
-a cut, because a cut can't stall after its read, and gets it back when that record leaves the FIFO.
+a cut, because a cut can't stall after its read, and gets it back when that record leaves the FIFO,
+and can spend it again in the cycle after the record first shows at the port.
 The FIFO is split into one part for each lane, sized by its credits, and each lane writes only its
 own part. The port register serves the lanes in turn, and when a lane's part is empty it takes that
 lane's record straight from the lane's record register. A record that finds the FIFO empty is in
@@ -956,15 +959,18 @@ is in reset.
 Core reset alone
   The datapath, the counters, the EVENTS bit and the contents of all macros are lost, and the sweep
   runs again. The configuration registers are kept. The west ports stay not ready and the east valids
-  low until the sweep ends. The AHB side answers any access except a STATUS read with ERROR while the
-  core is in reset or sweeping. A transfer already in flight when the reset asserts is answered with
-  ERROR by the core half of the bridge, so the front end completes it.
+  low until the sweep ends. The AHB side answers any access except one to STATUS with ERROR while the
+  core is in reset or sweeping. The core half of the bridge takes the reset through one flop, on the
+  first ``clk`` edge after it asserts, so that the acknowledge, the response and the request copy see
+  it on the same edge. A transfer still in flight then is answered with ERROR, so the front end
+  completes it. A register access that completes on that same edge keeps its OKAY and its effect.
 
 Fabric reset alone
   The AHB front end resets with ``ahb_hreadyout`` high, and the configuration registers return to
-  their defaults. A core access already accepted completes from the core's copy with its original
-  address and data, and its acknowledge is dropped. The front end raises no new request until the core
-  reports its end of the bridge idle. Traffic continues, and floor repair keeps the pacer's arithmetic
+  their defaults, even one that the core was writing when the reset came. A core access already accepted completes from the core's copy with its original
+  address and data, and its acknowledge is dropped. The core half of the bridge takes this reset
+  through one flop too, on the first ``clk`` edge after it asserts. The front end raises no new request
+  until the core reports its end of the bridge idle. Traffic continues, and floor repair keeps the pacer's arithmetic
   safe with the default floor and step.
 
 Test reset alone
@@ -1500,8 +1506,8 @@ Sign-off
 ========
 
 The sign-off level is ``olivine_cru``, and its limits are the targets of this specification. The
-testbench prints ``FIGURE quench_latency_cycles N`` only in runs without contention, and the limit
-takes the largest of them (at most 11). The storm workload prints ``FIGURE release_interval_cycles X``
+testbench prints ``FIGURE quench_latency_cycles N``, the larger latency of a head-bucket key and a
+second-bucket key in a run without other traffic, and the limit takes it (at most 11). The storm workload prints ``FIGURE release_interval_cycles X``
 (at most 4.0) and gives the switching activity for power and IR drop. What the sign-off command does
 not measure is checked by the project's own scripts: the starting utilization, the outline ratio, pin
 edges, routing layers, chain balance and hop length, lockup latches, the clock-gated share of flops and

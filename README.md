@@ -73,8 +73,8 @@ The integration notes for the chip team are in doc/integration.rst.
 
 Sign-off figures are from run `release_2_0`, and run `release_2_0_clean` (the fresh clone of the
 release commit) gave the same databases and the same 137 sign-off figures but the bench's run
-time. runs/signoff.csv holds the main figures of `release_2_0_clean`, written by
-scripts/record_figures.py from its report.json. Flow figures are from that build's reports.
+time. runs/signoff.csv holds the main figures of run `build_2_1a` (runs/release_2_1.rst), written by
+scripts/record_figures.py from its report.json; those of `release_2_0_clean` are the file at 095dd48. Flow figures are from that build's reports.
 runs/release_2_0.rst sets them against release 1.2.
 
 | target | specification | measured | run, commit |
@@ -83,7 +83,7 @@ runs/release_2_0.rst sets them against release 1.2.
 | fabric clock, TCK | 2.222 ns, 20 ns | met in the same sign-off run | sign-off, `release_2_0` |
 | hold at SS, TT and FF, 8 ps | no violation; goal +10 ps | +23.4 ps at SS, +17.9 ps at TT, +12.0 ps at FF | sign-off, `release_2_0` |
 | clock slew, port-register window | 60 ps; 55.6 ps for `clk` | 41.9 ps at TT; `clk` port registers within 39.6 ps of the mean arrival at SS (flow report after the ECO stage) | sign-off, `release_2_0` |
-| quench-to-first-cut latency, no contention | at most 11 cycles | 11 | sign-off bench, `release_2_0` |
+| quench-to-first-cut latency, key at the head of its chain | at most 11 cycles | 9 (11 for the second bucket, the sign-off figure) | sign-off bench, `release_2_0` |
 | release interval in the storm workload | at most 4.0 cycles | 4.000 | sign-off bench, `release_2_0` |
 | placed instances (standard cells without taps, fill, decap) | about 50,000 (estimate) | 56,736 at synthesis, 68,849 with clock, hold and port buffers and 1,260 spare cells, at LANES = 2 | `release_2_0` |
 | spare cells | about 2% of the standard-cell area, each type within about 15 um | 90 clusters, 1.83% of the area, every type within 16.1 um of every cell, none used | `make spare-report`, `release_2_0` |
