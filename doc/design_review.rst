@@ -487,6 +487,46 @@ this release and the findings from reading release 1.2, each with the test or ru
      - ``make hold-route-fault``; lvs and parasitics checks of run ``release_2_0_clean``
 
 
+Release 2.0.1
+=============
+
+Release 2.0.1 is release 2.0 with the configuration bridge's handling of an asynchronously asserted
+reset corrected. Its layout is built again from the RTL with the flow of runs/release_2_0_1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``rst_n`` falling late in the cycle in which the core accepts a request, after the response
+       register's clock gate has latched its enable and before the acknowledge flop samples, ended
+       the AHB transfer with OKAY and the previous access's response, and the write was not done.
+       The answer, the response flag and accept read the asynchronously asserted core reset as
+       data, and stores behind different clock gates sampled it at different moments. The same
+       window was open in every cycle of an INDEX_CMD write waiting for the index port.
+     - function
+     - The bridge takes the core reset through one flop (``core_in_reset``, also STATUS's copy) and
+       the fabric reset through another (``fabric_reset_seen``). The answer, the response flag,
+       accept, serve, the acknowledge's and request synchronizer's clear and ``bridge_ready`` read
+       only these, so every bridge store takes a reset on the same edge.
+     - ``make bridge-reset`` (both bridge halves, gate latches closing 150 ps ahead of the flops,
+       71 trials); ``make bridge-reset-fault`` runs it on the old lines and sees the OKAY
+   * - T2
+     - Other places where an asynchronously asserted reset reaches a register that it does not
+       clear: the west ports' data registers and the pacer's and merge's east ports take
+       ``rst_async_n`` through the readies and valids, which the specification asks to be gated at
+       the port.
+     - none
+     - Kept. Each such register holds data whose valid flag the core reset clears on the next
+       edges, and the sweep rewrites every macro after a core reset, so what they take in the cycle
+       the reset asserts is never read.
+     - reading of rtl/cru_ingress.sv, cru_pacer_output.sv and cru_update_merge.sv; no test
+
 Release 2.1
 ===========
 

@@ -760,33 +760,42 @@ and the largest distance from any standard cell to the nearest spare of each typ
 map (``build/flow/reports/spares_final.txt`` and ``spares_map.png``). The figures of the release run
 are in runs/release_1_1.rst.
 
-Release 2.1 (in preparation)
-============================
+Release 2.0.1
+=============
 
-Release 2.1 is a base-layer revision of release 2.0 for power and cell count. Its function is that
-of release 2.0, and it reads the same identifiers: the AHB ID register returns 0x0C2A_0200 and the
-TAP IDCODE is 0x3C2A_0001, so neither software nor the tester can tell the two apart from the chip.
-An integrator tells them apart by the views:
+Release 2.0.1 is a base-layer revision of release 2.0 that corrects the configuration bridge's
+answer to a core reset. In release 2.0 a core reset asserted late in the cycle in which the core
+accepted a transfer, or in any cycle of an INDEX_CMD write waiting for the index port, could end the
+AHB transfer with OKAY and the previous access's response, without performing it. In release 2.0.1
+the bridge takes each reset through one flop, on the first ``clk`` edge after it asserts, and a
+transfer still in flight then ends with ERROR (*Olivine-CRU specification*, section Resets). Software
+that retries a configuration access after a core reset needs no change. The rest of the function
+is that of release 2.0.
 
-* every Liberty view of release 2.1 carries ``revision : "olivine_cru release 2.1";`` in its
+Release 2.0.1 reads the same identifiers as release 2.0: the AHB ID register returns 0x0C2A_0200 and
+the TAP IDCODE is 0x3C2A_0001, so neither software nor the tester can tell the two apart from the
+chip. An integrator tells them apart by the views:
+
+* every Liberty view of release 2.0.1 carries ``revision : "olivine_cru release 2.0.1";`` in its
   library group (release 2.0's views have no revision);
 * ``olivine_cru_release.txt`` beside the views names the release and lists the SHA-256 sum of every
   view file (GDS, LEF, netlist, chain definitions, Liberty and SPEF per corner, mode SDCs), so a top
   can check that the files it holds are one release's set.
 
 The outline, the pins, their order and the abstract's pins are release 2.0's, compared line by
-line with release 1.2's abstract (``make abstract-compare``), so a top takes release 2.1 by swapping
-the GDS, the netlist, the chain definitions and the timing views. What changes for the integrator:
+line with release 1.2's abstract (``make abstract-compare``), so a top takes release 2.0.1 by
+swapping the GDS, the netlist, the chain definitions and the timing views. What else changes for the
+integrator:
 
 * The clock tree is built from BUFx6f cells and the gated subtrees are balanced against the
   ungated registers, so the block's clock latency and its port timing move; read the new views.
 * The chain definition gains lockup latches with the reason ``clock skew`` inside some chains, on
   hops between subtrees whose clocks arrive far apart. A lockup passes its flop's bit on unchanged,
-  so the lengths and parities that a tester uses stay as the file gives them.
-* The spare cells stand on a staggered grid, and every type is within 15 um of every cell.
+  so the lengths and parities that a tester uses stay as the file gives them. The chains hold one
+  more flop than release 2.0's, the bridge's fabric-reset flop.
+* The spare cells stand on a staggered grid.
 
-Figures of the trial build are in runs/release_2_1.rst; this section is completed when the release
-is signed off.
+Figures of the release run are in runs/release_2_0_1.rst.
 
 Release 2.0
 ===========
