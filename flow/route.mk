@@ -136,9 +136,10 @@ $(FLOW_BUILD)/9_droute.odb: $(FLOW_BUILD)/droute.stamp
 # room; a round that starts repairs every endpoint to wider margins, so that one round serves.
 # (With the 10% of endpoints that the earlier stages repair, the first try of release 2.0 would
 # have taken 8 of the 85 endpoints under the margin at SS.)
-# A third round is there because a round's new buffers are sized on estimated wires: in
-# run release_2_0_1a round 2 put a BUFx24 at the edge of a 67-load net in lane 1, which the
-# estimate gave 42 ps at FF and the routed extraction 340 ps at the far loads (limit 320 ps).
+# A third round checks the second round's repairs on their routed extraction. repair_design
+# sizes on estimated wires, so it does not see a load over its slew limit that only the
+# extraction shows (run release_2_0_1a: a BUFx24 at the edge of a 67-load net, 42 ps at FF
+# estimated and 340 ps extracted); the hold ECO passes buffer such loads (flow/hold_eco.tcl).
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_ROUNDS := 3
 ECO_SLEW_MARGIN_PCT := 10
