@@ -136,10 +136,11 @@ $(FLOW_BUILD)/9_droute.odb: $(FLOW_BUILD)/droute.stamp
 # room; a round that starts repairs every endpoint to wider margins, so that one round serves.
 # (With the 10% of endpoints that the earlier stages repair, the first try of release 2.0 would
 # have taken 8 of the 85 endpoints under the margin at SS.)
-# A third round checks the second round's repairs on their routed extraction. repair_design
-# sizes on estimated wires, so it does not see a load over its slew limit that only the
-# extraction shows (run release_2_0_1a: a BUFx24 at the edge of a 67-load net, 42 ps at FF
-# estimated and 340 ps extracted); the hold ECO passes buffer such loads (flow/hold_eco.tcl).
+# A third round checks the second round's repairs on their routed extraction. In run
+# release_2_0_1a round 2 put a BUFx24 at the edge of a 67-load net (42 ps at FF on estimated
+# wires, 340 ps on the extraction); in its rebuild round 3 found the 26 loads, repair_design made
+# no move on them, and the round's routing left them under the limit. The hold ECO passes also
+# buffer any load that their extraction shows over its limit (flow/hold_eco.tcl).
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_ROUNDS := 3
 ECO_SLEW_MARGIN_PCT := 10
