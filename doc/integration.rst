@@ -787,8 +787,9 @@ line with release 1.2's abstract (``make abstract-compare``), so a top takes rel
 swapping the GDS, the netlist, the chain definitions and the timing views. What else changes for the
 integrator:
 
-* The clock tree is built from BUFx6f cells and the gated subtrees are balanced against the
-  ungated registers, so the block's clock latency and its port timing move; read the new views.
+* The clock tree is built from BUFx6f cells (two leaf buffers are BUFx12f) and the gated subtrees
+  are balanced against the ungated registers, so the block's clock latency and its port timing
+  move; read the new views.
 * The chain definition gains lockup latches with the reason ``clock skew`` inside some chains, on
   hops between subtrees whose clocks arrive far apart. A lockup passes its flop's bit on unchanged,
   so the lengths and parities that a tester uses stay as the file gives them. The chains hold one

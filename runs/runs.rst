@@ -285,6 +285,28 @@ the run did not reach the stage that measures them. Area is the standard-cell ar
      - 0 (sign-off routing)
      - 8,137
      - `release_2_1.rst <release_2_1.rst>`_
+   * - ``release_2_0_1a``
+     - 2
+     - GDS and sign-off without release bars: FAIL on crossings (the new fabric-reset flop unnamed), electrical (26 loads at 340 ps at FF) and a stale pending row
+     - 66,002
+     - +28.0 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 (sign-off routing)
+     - 8,211
+     - `release_2_0_1.rst <release_2_0_1.rst>`_
+   * - ``release_2_0_1``
+     - 2
+     - GDS and sign-off without release bars: SIGNOFF PASS, 29 passed; own scripts pass
+     - 66,027
+     - +24.7 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 (sign-off routing)
+     - 8,212
+     - `release_2_0_1.rst <release_2_0_1.rst>`_
 
 Records that belong to no single flow run: `mutant_survivors.rst <mutant_survivors.rst>`_ (the SRAM
 activity checks and the surviving mutants), `own_scripts_faults.rst <own_scripts_faults.rst>`_ (the

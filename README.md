@@ -9,35 +9,41 @@ than their rates allow and recovers each rate additively as it releases. The blo
 twelve SRAM macros, has an AHB-Lite configuration port, full scan with clock gating, and March C- memory
 BIST started from an IEEE 1149.1 TAP.
 
-<img src="runs/release_2_0/routed_small.png" width="300" alt="routed layout"> <img src="runs/release_2_0/scan_enable_tree.png" width="260" alt="scan_en tree">
+<img src="runs/release_2_0_1/routed_small.png" width="300" alt="routed layout"> <img src="runs/release_2_0/scan_enable_tree.png" width="260" alt="scan_en tree">
 
-The pictures are the routed layout of release 2.0 and its `scan_en` tree (run `release_2_0`). The
-index column is on the west, the two rate-bank columns and the flow table in the middle, and the
+The pictures are the routed layout of release 2.0.1 (run `release_2_0_1`) and the `scan_en` tree
+of release 2.0 (run `release_2_0`). The index column is on the west, the two rate-bank columns and the flow table in the middle, and the
 pacer strip with the calendar on the east.
 
-**Release 2.0** is commit 155c7b2, a base-layer revision of release 1.2 with the same function,
-outline, pins and pin order. EVENTS and the identifiers (ID 0x0C2A_0200, IDCODE 0x3C2A_0001) are in
-the RTL, the `scan_en` tree is built in a stage of its own (4 levels below the port buffer, against
-53), and the timing repairs reach the margins that the sign-off configuration now sets as goals:
-setup at least +15 ps and hold at least +10 ps. Run `release_2_0_clean` (a fresh clone of 155c7b2,
-`make release THREADS=8`, 3 h 8 min) gave `SIGNOFF PASS olivine_cru: 30 passed` with the release
-bars, in all four modes (`func`, `shift`, `capture`, `bist`) at SS, TT and FF: setup +24.0 ps, hold
-+12.0 ps at FF, +17.9 ps at TT and +23.4 ps at SS, goals 6 of 6, planted faults 8 of 8, and every
-one of the project's own scripts and read-backs passed. Its databases are byte for byte those of
-run `release_2_0`, `make release` in the development build of 790abcf, where the flow and design
-last changed (the commits after it change the abstract comparison, records and documents).
-`signoff/pending` is empty. See runs/release_2_0.rst.
+**Release 2.0.1** is release 2.0 with the configuration bridge's core-reset answer corrected: the
+bridge takes the core and fabric resets through one flop each, so that a core reset asserted late in
+a cycle can no longer end an AHB transfer with OKAY and the previous access's response (runs/release_2_0_1.rst;
+*Olivine-CRU specification*, section Resets). The identifiers, outline, pins and pin order are release
+2.0's (ID 0x0C2A_0200, IDCODE 0x3C2A_0001); the views name the release (doc/integration.rst, section
+Release 2.0.1). Every layer is built again with the flow as it stands, which carries the hold-ECO and
+clock-tree work done for release 2.1. Run `release_2_0_1` is `make gds THREADS=8` in a development
+build (started empty at 4fa6399; the ECO stage and the stages after it ran again at 6d6db3b, where
+the flow last changed), then `signoff run signoff/olivine_cru.toml -j 8 -D flow=build/flow --record`:
+`SIGNOFF PASS olivine_cru: 29 passed`, in all four modes at SS, TT and FF, with setup +24.7 ps, hold
++12.0 ps at FF, +17.3 ps at TT and +20.0 ps at SS, clock slew 50.7 ps at TT, 0 shorts and 0 opens,
+goals 7 of 7 (runs/release_2_0_1/signoff_release_2_0_1.txt). The project's own scripts passed on its
+final database and views (runs/release_2_0_1/own_scripts.txt).
+The run before it, `release_2_0_1a`, failed sign-off on a crossing entry that did not name the new
+flop and on 26 loads over their slew limit at FF; both are fixed and recorded there. No fresh-clone
+`make release` of release 2.0.1 has been run. `signoff/pending` is empty.
 
-**Release 2.1** is in preparation and not signed off. It is to keep release 2.0's function,
-identifiers, outline and pins and recover the cells and power that 2.0 spent on its margins. Its trial
-build (run `trial_2_1`, runs/release_2_1.rst) met the power, cell, area, SLVT, spare, hold and setup
-targets (standard-cell power 6.57 mW against 7.63 mW, -13.9%; 1,970 hold buffers, 553 on scan hops)
-and failed sign-off on shorts left by the hold ECO's routing and on clock slew at TT. Build
-`build_2_1a` (same record) routes the hold ECO in rounds and upsizes clock buffers over 55 ps at TT:
-its sign-off has 0 shorts and 57.4 ps of clock slew, setup +21.2 ps and hold +12.0 ps, but it fails
-the faults check on a repair buffer that the ECO stage put in the `scan_en` tree, and it has 2,007
-hold buffers, over the target of 2,000. The fixes for both are committed and not yet measured; the
-fresh-clone release run has not been made.
+**Release 2.0** is commit 155c7b2, a base-layer revision of release 1.2, signed off in run
+`release_2_0_clean` (a fresh clone, `make release THREADS=8`: `SIGNOFF PASS olivine_cru: 30 passed`
+with the release bars, setup +24.0 ps, hold +12.0 ps at FF). See runs/release_2_0.rst.
+
+**Release 2.1** is in preparation and not signed off: it is to keep release 2.0's function,
+identifiers, outline and pins and recover the cells and power that 2.0 spent on its margins
+(runs/release_2_1.rst). Release 2.0.1 is built with its flow and measures, against its targets:
+standard-cell power 6.71 mW against release 2.0's 7.63 mW (-12.0%, runs/release_2_0_1/power_breakdown.txt),
+power_mw 64.41 against the goal of 64.56, 2,275 hold buffers against at most 2,000 (535 on scan
+hops, under 600), 66,027 placed cells against at most 66,000, cell area 8,211.6 um2 against 8,511,
+SLVT 5.3% against 6.1%, spares within 14.2 um, setup +24.7 ps and hold +12.0 ps. The hold-buffer and
+cell-count targets are missed.
 
 Since the release 2.0 testbench was locked, `signoff lock` in a worktree of each earlier release
 reports LOCK FAIL for releases 1.0, 1.1 and 1.2, whose own benches differ from the locked one (1.0
@@ -51,6 +57,7 @@ their commits, but their sign-off no longer passes the lock check.
 | 1.1 | 4a094e5 | 90 spare-cell clusters for metal-only ECOs; stand-alone mode SDCs and non-optimistic Liberty views; `scan_en` and `test_mode` timed in capture; no hold buffers for unselected scan-flop D pins in shift; SRAM activity checks in the testbench; narrower clock leaf clusters | `release_1_1` |
 | 1.2 | 7077316 | metal-only ECO on the 1.1 base layers: EVENTS register, ID and IDCODE revision fields, a spare buffer on `tms` (hold at FF from +2.8 to +18.2 ps on that pin) | `release_1_2` |
 | 2.0 | 155c7b2 | base-layer revision: EVENTS in the RTL, new identifiers, built `scan_en` tree, post-route repair to margin, hold ECO timed one corner a session, fresh spares, frozen core size as a setting | `release_2_0_clean` |
+| 2.0.1 | 6d6db3b (flow and design) | base-layer revision: the bridge takes each reset through one flop; BUFx6f clock tree with balanced gated subtrees, hold ECO routed in rounds, staggered spares (the flow of release 2.1) | `release_2_0_1` (development build) |
 
 Releases 1.0, 1.1 and 1.2 stay buildable at their commits (section Using the repository). Their
 `make release` was last run in runs `release_1_0`, `release_1_1` and `release_1_2`, and not again
@@ -61,8 +68,11 @@ What is open, each written down in the records:
 - The SRAMs have typical-only timing views and estimated power, so SRAM paths, power and IR drop are estimates.
 - Equivalence is proved with `scan_en` and `test_mode` at 0 only.
 - The drc deck runs on sampled windows of the die, and markers of rules that stock ASAP7 blocks break are not judged.
-- Mutants 20 and 106 survive in earlier runs (run `release_1_1`: 29 of 30 and 19 of 20; run `release_1_2`: 29 of 30 and 19 of 20 for the patched RTL of release 1.2); in run `release_2_0` both survive again, 29 of 30 and 19 of 20. Both only add clock pulses behind a clock gate, which the testbench can't see without reaching inside the design. Mutant 20 is set aside by the mutant check's own rule only when its proof finishes in time (runs/mutant_survivors.rst).
-- Hold repair for release 2.0 roughly doubled the hold buffers against release 1.2, since the post-route stage repairs every corner to 16 ps (runs/release_2_0.rst gives the census). Release 2.1 is to recover them (below).
+- Mutants 20 and 106 survive in earlier runs (run `release_1_1`: 29 of 30 and 19 of 20; run `release_1_2`: 29 of 30 and 19 of 20 for the patched RTL of release 1.2); in runs `release_2_0` and `release_2_0_1` both survive again, 29 of 30 and 19 of 20 (in release 2.0.1's numbering mutant 106 is 108, at the same line). Both only add clock pulses behind a clock gate, which the testbench can't see without reaching inside the design. Mutant 20 is set aside by the mutant check's own rule only when its proof finishes in time (runs/mutant_survivors.rst).
+- Hold repair for release 2.0 roughly doubled the hold buffers against release 1.2, since the post-route stage repaired every corner to 16 ps (runs/release_2_0.rst gives the census). Release 2.0.1 has 2,275, against 5,387 in release 2.0 and release 2.1's target of at most 2,000.
+- Release 2.0.1 has no fresh-clone `make release` run; its sign-off is a `signoff run --record` in the development build, and the project's own scripts ran on the same build.
+- The bridge's core-reset bench models the clock-gate latches' lead but no setup windows, so a reset inside a flop's setup window is not simulated; the fabric-reset flop `fabric_reset_seen` is covered only by a reading of the RTL and by the locked bench.
+- The hold ECO's slew step (loads over their slew limit on the routed extraction get a buffer) was tried once, on ECO round 2's database with the extraction that run `release_2_0_1a` made of it, where it buffered the 26 loads; in `release_2_0_1` it found nothing to do, so no build has yet routed and signed off one of its buffers.
 - The flow's multi-corner sessions pick a different reference register for the port budgets than sign-off's one-corner sessions: `clk` input ports read 16.3, 11.2 and 8.2 ps better in the flow at SS, TT and FF (`make hold-correlation` on release 2.0). The hold ECO stage times one corner a session for that reason; the earlier repair stages still see the difference.
 - The ECO scripts of eco/ ran on release 2.0 only through their planted faults; the metal-ECO flow itself was last run in release 1.2.
 - The hand-off views were read back in OpenSTA only.
@@ -71,35 +81,34 @@ The integration notes for the chip team are in doc/integration.rst.
 
 ## Targets and results
 
-Sign-off figures are from run `release_2_0`, and run `release_2_0_clean` (the fresh clone of the
-release commit) gave the same databases and the same 137 sign-off figures but the bench's run
-time. runs/signoff.csv holds the main figures of run `build_2_1a` (runs/release_2_1.rst), written by
-scripts/record_figures.py from its report.json; those of `release_2_0_clean` are the file at 095dd48. Flow figures are from that build's reports.
-runs/release_2_0.rst sets them against release 1.2.
+Figures are from run `release_2_0_1` (release 2.0.1), its sign-off run and its own scripts,
+except where a row names another run. runs/signoff.csv holds the main figures of `release_2_0_1`,
+written by its `signoff run --record`; those of `release_2_0_clean` are the file at 095dd48.
+runs/release_2_0.rst sets release 2.0 against release 1.2.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps | 1.111 ns; goal +15 ps | setup slack +24.0 ps over every mode and corner (estimate at SRAM paths: the SRAMs have a typical-only view) | sign-off, `release_2_0`, 790abcf |
-| fabric clock, TCK | 2.222 ns, 20 ns | met in the same sign-off run | sign-off, `release_2_0` |
-| hold at SS, TT and FF, 8 ps | no violation; goal +10 ps | +23.4 ps at SS, +17.9 ps at TT, +12.0 ps at FF | sign-off, `release_2_0` |
-| clock slew, port-register window | 60 ps; 55.6 ps for `clk` | 41.9 ps at TT; `clk` port registers within 39.6 ps of the mean arrival at SS (flow report after the ECO stage) | sign-off, `release_2_0` |
-| quench-to-first-cut latency, key at the head of its chain | at most 11 cycles | 9 (11 for the second bucket, the sign-off figure) | sign-off bench, `release_2_0` |
-| release interval in the storm workload | at most 4.0 cycles | 4.000 | sign-off bench, `release_2_0` |
-| placed instances (standard cells without taps, fill, decap) | about 50,000 (estimate) | 56,736 at synthesis, 68,849 with clock, hold and port buffers and 1,260 spare cells, at LANES = 2 | `release_2_0` |
-| spare cells | about 2% of the standard-cell area, each type within about 15 um | 90 clusters, 1.83% of the area, every type within 16.1 um of every cell, none used | `make spare-report`, `release_2_0` |
-| starting utilization | 54% | 53.9% in the frozen core (check: 54% within 1 point) | scripts/check_targets.py, `release_2_0` |
-| outline (frozen at RTL freeze) | die area 37,580 to 37,590 um2 | die 177.552 x 211.680 um (37,584 um2), core 173.232 x 207.360 um, ratio 1.197 | sign-off goals, `release_2_0` |
-| pin edges | streams west and east, AHB, TAP and scan north | every one of 455 ports on its edge, pins on M4 and M5; the abstract's pins, pin order and outline equal release 1.2's | scripts/check_targets.py, `make abstract-compare`, `release_2_0` |
-| SLVT share | at most 25% of cells | 6.1% (4,153 of 67,587) | scripts/check_targets.py, `release_2_0` |
+| core clock, setup at SS with 5% OCV and 30 ps | 1.111 ns; goal +15 ps | setup slack +24.7 ps over every mode and corner (estimate at SRAM paths: the SRAMs have a typical-only view) | sign-off, `release_2_0_1` |
+| fabric clock, TCK | 2.222 ns, 20 ns | met in the same sign-off run | sign-off, `release_2_0_1` |
+| hold at SS, TT and FF, 8 ps | no violation; goal +10 ps | +20.0 ps at SS, +17.3 ps at TT, +12.0 ps at FF | sign-off, `release_2_0_1` |
+| clock slew, port-register window | 60 ps; 55.6 ps for `clk` | 50.7 ps at TT; `clk` port registers within 27.7 ps of the mean arrival at SS | sign-off, `release_2_0_1` |
+| quench-to-first-cut latency, key at the head of its chain | at most 11 cycles | 9 (11 for the second bucket, the sign-off figure) | sign-off bench, `release_2_0_1` |
+| release interval in the storm workload | at most 4.0 cycles | 4.000 | sign-off bench, `release_2_0_1` |
+| placed instances (standard cells without taps, fill, decap) | about 50,000 (estimate) | 57,449 at synthesis, 66,027 with clock, hold and port buffers and 1,372 spare cells, at LANES = 2 | `release_2_0_1` |
+| spare cells | about 2% of the standard-cell area, each type within about 15 um | 98 clusters, 2.07% of the area, every type within 14.2 um of every cell, none used | `make spare-report`, `release_2_0_1` |
+| starting utilization | 54% | 54.1% in the frozen core (check: 54% within 1 point) | scripts/check_targets.py, `release_2_0_1` |
+| outline (frozen at RTL freeze) | die area 37,580 to 37,590 um2 | die 177.552 x 211.680 um (37,584 um2), core 173.232 x 207.360 um, ratio 1.197 | sign-off goals, `release_2_0_1` |
+| pin edges | streams west and east, AHB, TAP and scan north | every one of 455 ports on its edge, pins on M4 and M5; the abstract's pins, pin order and outline equal release 1.2's | scripts/check_targets.py, `make abstract-compare`, `release_2_0_1` |
+| SLVT share | at most 25% of cells | 5.3% (3,419 of 64,653) | scripts/check_targets.py, `release_2_0_1` |
 | clock-gated flops | three quarters (plan) | 92.8% (6,727 of 7,252) | scripts/check_targets.py, `release_2_0` |
-| 16 scan chains within 1%, hops up to 40 um | lockup latch at clock changes | 16 chains of 451 and 452 flops (0.22%), longest hop 35.0 um, 20 lockup latches; shift simulation 16 of 16 on the final database | `release_2_0` |
-| `scan_en` tree | at most 8 buffer levels | 5 levels from the port (614 buffers), 424 to 516 ps after the port at SS | `make test-pin-trees`, `release_2_0` |
-| signal routing M1 to M7, power on M8 and M9 | | routed on M2 to M7; sign-off drc, lvs and routing pass (0 opens, 0 shorts) | sign-off, `release_2_0` |
-| static IR drop | at most 2.4% at the storm workload's power | VDD 1.30% (8.20 mV); power 65.3 mW | sign-off, `release_2_0` |
-| MBIST from the TAP | pass clean, catch a planted stuck bit | on the final netlist: 0x00003 clean, and 0x28101 (mask bit 5, macro 5 first) with a stuck bit planted | `release_2_0` |
-| bench on RTL | every run passes | every run passes | sign-off, `release_2_0` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 | sign-off, `release_2_0` |
-| coverage | 90% of lines and branches | 98.8% of lines, 95.5% of branches | sign-off, `release_2_0` |
+| 16 scan chains within 1%, hops up to 40 um | lockup latch at clock changes | 16 chains of 451 and 452 flops (0.22%), longest hop 39.3 um, 84 lockup latches; shift simulation 16 of 16 on the final database | `release_2_0_1` |
+| `scan_en` tree | at most 8 buffer levels | 5 levels from the port (606 buffers), 458 to 535 ps after the port at SS | `make test-pin-trees`, `release_2_0_1` |
+| signal routing M1 to M7, power on M8 and M9 | | sign-off drc, lvs and routing pass (0 opens, 0 shorts) | sign-off, `release_2_0_1` |
+| static IR drop | at most 2.4% at the storm workload's power | VDD 1.29% (8.14 mV); power 64.4 mW | sign-off, `release_2_0_1` |
+| MBIST from the TAP | pass clean, catch a planted stuck bit | on the final netlist: 0x00003 clean, and 0x28101 (mask bit 5, macro 5 first) with a stuck bit planted | `release_2_0_1` |
+| bench on RTL | every run passes | every run passes | sign-off, `release_2_0_1` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 | sign-off, `release_2_0_1` |
+| coverage | 90% of lines and branches | 98.8% of lines, 95.5% of branches | sign-off, `release_2_0_1` |
 
 RTL freeze: the RTL is frozen at commit f8d2601, with the outline above fixed (specification,
 section RTL freeze). The chain order that keeps each clock gate's flops together halved the hold
@@ -116,7 +125,11 @@ The test command is
     make ci
 
 which runs the reference model's own test, `signoff run signoff/olivine_cru.toml --only
-lock,design,bench,mutants,coverage`, the flow through detailed placement, `signoff run --early` on the placed
+lock,design,bench,mutants,coverage`, the bridge's core-reset bench (`make bridge-reset`: both halves
+of the configuration bridge in Verilator, with clock-gate latches that close 150 ps ahead of the
+flops and `rst_n` falling at 71 moments around a transfer) and its planted fault (`make
+bridge-reset-fault`, the bench on a copy of `cru_config` that reads the asynchronous reset as data,
+which must fail), the flow through detailed placement, `signoff run --early` on the placed
 database and `scripts/check_targets.py` on it. `.ci/run` installs what is missing and runs the same
 steps. `make place` builds synthesis through detailed placement into `build/flow/`, and `make gds`
 goes on through the clock trees, shift-mode hold, the `scan_en` tree, routing, the ECO stage and fill
@@ -172,6 +185,6 @@ release 1.1 first and applies the ECO to it) and 155c7b2 for release 2.0.
 | eco/ | the metal-only ECO scripts: netlist patch in spare cells, routing in rounds around held wiring, final stage |
 | abstract/ | release 1.2's abstract LEF, which later releases' abstracts are compared against |
 | scripts/ | the project's own checks: targets, shift, four-state and MBIST simulations, feed points, spare cells, hold census and hold correlation, scan-enable trees, IR map, power and area by cell class, integration tables |
-| tests/ | the netlist simulation benches and the planted faults of the own scripts |
+| tests/ | the netlist simulation benches, the bridge's core-reset bench and the planted faults of the own scripts |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and a record of each run that decided something |
