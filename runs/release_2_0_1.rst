@@ -81,6 +81,10 @@ run signoff/olivine_cru.toml -j 8 -D flow=build/flow --record``.
   and routed them in one round with 0 markers; the stage ended with hold at +12.0 ps at FF.
 * ``SIGNOFF PASS olivine_cru: 29 passed`` (release_2_0_1/signoff_release_2_0_1.txt), record not
   applicable under ``--record``, which wrote runs/signoff.csv.
+* Then ``signoff run signoff/olivine_cru.toml -j 8 -D flow=build/flow --release`` on the same
+  build: ``SIGNOFF PASS olivine_cru: 30 passed``, the record check comparing with that file
+  (release_2_0_1/signoff_release_2_0_1_release.txt). No fresh-clone ``make release`` was run.
+* ``.ci/run`` on a clean clone of bdaf609 with an empty HOME and THREADS=4: 6 passed, 0 failed.
 
 .. list-table:: Release 2.0 (run release_2_0_clean) against release 2.0.1 (run release_2_0_1)
    :header-rows: 1

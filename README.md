@@ -15,7 +15,7 @@ The pictures are the routed layout of release 2.0.1 (run `release_2_0_1`) and th
 of release 2.0 (run `release_2_0`). The index column is on the west, the two rate-bank columns and the flow table in the middle, and the
 pacer strip with the calendar on the east.
 
-**Release 2.0.1** is release 2.0 with the configuration bridge's core-reset answer corrected: the
+**Release 2.0.1** is commit bdaf609, release 2.0 with the configuration bridge's core-reset answer corrected: the
 bridge takes the core and fabric resets through one flop each, so that a core reset asserted late in
 a cycle can no longer end an AHB transfer with OKAY and the previous access's response (runs/release_2_0_1.rst;
 *Olivine-CRU specification*, section Resets). The identifiers, outline, pins and pin order are release
@@ -27,7 +27,9 @@ the flow last changed), then `signoff run signoff/olivine_cru.toml -j 8 -D flow=
 `SIGNOFF PASS olivine_cru: 29 passed`, in all four modes at SS, TT and FF, with setup +24.7 ps, hold
 +12.0 ps at FF, +17.3 ps at TT and +20.0 ps at SS, clock slew 50.7 ps at TT, 0 shorts and 0 opens,
 goals 7 of 7 (runs/release_2_0_1/signoff_release_2_0_1.txt). The project's own scripts passed on its
-final database and views (runs/release_2_0_1/own_scripts.txt).
+final database and views (runs/release_2_0_1/own_scripts.txt). With the release bars, `signoff run
+... --release` on the same build gave `SIGNOFF PASS olivine_cru: 30 passed`, the record check
+included (runs/release_2_0_1/signoff_release_2_0_1_release.txt).
 The run before it, `release_2_0_1a`, failed sign-off on a crossing entry that did not name the new
 flop and on 26 loads over their slew limit at FF; both are fixed and recorded there. No fresh-clone
 `make release` of release 2.0.1 has been run. `signoff/pending` is empty.
@@ -57,7 +59,7 @@ their commits, but their sign-off no longer passes the lock check.
 | 1.1 | 4a094e5 | 90 spare-cell clusters for metal-only ECOs; stand-alone mode SDCs and non-optimistic Liberty views; `scan_en` and `test_mode` timed in capture; no hold buffers for unselected scan-flop D pins in shift; SRAM activity checks in the testbench; narrower clock leaf clusters | `release_1_1` |
 | 1.2 | 7077316 | metal-only ECO on the 1.1 base layers: EVENTS register, ID and IDCODE revision fields, a spare buffer on `tms` (hold at FF from +2.8 to +18.2 ps on that pin) | `release_1_2` |
 | 2.0 | 155c7b2 | base-layer revision: EVENTS in the RTL, new identifiers, built `scan_en` tree, post-route repair to margin, hold ECO timed one corner a session, fresh spares, frozen core size as a setting | `release_2_0_clean` |
-| 2.0.1 | 6d6db3b (flow and design) | base-layer revision: the bridge takes each reset through one flop; BUFx6f clock tree with balanced gated subtrees, hold ECO routed in rounds, staggered spares (the flow of release 2.1) | `release_2_0_1` (development build) |
+| 2.0.1 | bdaf609 (flow and design of 6d6db3b) | base-layer revision: the bridge takes each reset through one flop; BUFx6f clock tree with balanced gated subtrees, hold ECO routed in rounds, staggered spares (the flow of release 2.1) | `release_2_0_1` (development build) |
 
 Releases 1.0, 1.1 and 1.2 stay buildable at their commits (section Using the repository). Their
 `make release` was last run in runs `release_1_0`, `release_1_1` and `release_1_2`, and not again
@@ -172,7 +174,8 @@ Each release is rebuilt from its own commit in a worktree of its own, for exampl
     git worktree add ../olivine_1_1 4a094e5 && cd ../olivine_1_1 && make release
 
 with 2d0656b for release 1.0, 4a094e5 for release 1.1, 7077316 for release 1.2 (which rebuilds
-release 1.1 first and applies the ECO to it) and 155c7b2 for release 2.0.
+release 1.1 first and applies the ECO to it), 155c7b2 for release 2.0 and bdaf609 for release 2.0.1
+(its flow and design are those of 6d6db3b).
 
 | folder | contents |
 |---|---|
